@@ -1,0 +1,227 @@
+Diaspore-NLC design review
+==========================
+
+Before design work the plan was checked by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across the
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Every finding below came with a failing case, and the specification
+was fixed as stated before the RTL was written. Findings R1 to R13 come from
+the review of the first plan, and S1 to S5 from a second review of the fixed
+plan. A later change of the architecture gets the same review.
+
+Severity is serious where the block would give wrong output or lose data
+without notice, and moderate where a limit or a budget would be missed. A
+status of "passes" means that the run named exists and passes. "Planned"
+means that the run or flow stage is still to be written or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A target at bin 101 gives the odd first offset 923, so the lane needs
+       word 461 for bin 0 and again for bin 1,023, 513 reads in 512 slots.
+       With both lanes of a tile like that, bin 0 or 1,023 comes out wrong,
+       or a held step stretches every profile to 1,025 cycles and backs up
+       the input.
+     - serious
+     - Every lane reads exactly 512 words, keeps its first word for bin
+       1,023 at an odd first offset, reads one slot ahead, and reads the next
+       profile's first words in the last slots from the shadow position
+       (specification, "Lanes and template reads").
+     - bench run schedule, bench run workload (``profile_cycles`` of 1,024)
+     - planned
+   * - R2
+     - After a profile with 8 targets, lane 7 is clock-gated for a profile
+       with 7, and its held product c7 x T(323) is subtracted from all 1,024
+       bins. A disabled profile after a compensated one does the same.
+     - serious
+     - Products pass an AND with an active flag loaded at the profile
+       start, and a lane's gate closes only after that load and after the
+       previous profile's last step has left (specification, "Lanes and
+       template reads").
+     - bench run schedule (8, 7 and 0 targets, then a disabled profile)
+     - planned
+   * - R3
+     - A ``clk`` reset at bin 500 restarts the bin counter inside the
+       profile, so the tail of one profile and the head of the next form one
+       profile and every later profile stays shifted.
+     - serious
+     - ``in_last`` frames the profile. An early one drops it, a missing one
+       closes it at bin 1,023 and discards input through the next
+       ``in_last``, and both set a sticky bit (specification, "Framing").
+     - bench run framing, bench run reset_clk
+     - planned
+   * - R4
+     - ``rst_n`` falling 1.5 ns before an edge clears the skid buffer while
+       ``in_ready`` still reads 1 at the pin, so the correlator counts a bin
+       that the block dropped, and SRAM inputs can change inside the macro's
+       setup window and corrupt a template word.
+     - serious
+     - Each reset is asserted and released at edges of its own clock through
+       its synchronizer (bypassed in test mode), and the handshake outputs
+       are cleared one edge earlier (specification, "Resets").
+     - bench runs reset_clk, reset_rclk and reset_both
+     - planned
+   * - R5
+     - At 6 lanes the 46% outline is narrower than the 3.22 mm north row.
+       At 10 lanes the south row alone is 3.7 to 3.9 mm, and 38,000 cells fill
+       about 23% of the core around it.
+     - serious
+     - The outline is the larger of the macro-row outline and the 46%
+       outline, and ``LANES`` is 6 or 8 (specification, "Sizes" and
+       "Floorplan").
+     - floorplan check (both outlines and the starting utilization)
+     - planned
+   * - R6
+     - With ``mag[1023]`` = 4.0e8, ``mag[0]`` = 3.0e8 and their other
+       neighbours at 2e6, a linear test finds two maxima, and one reflector takes two
+       lanes and is subtracted twice.
+     - moderate
+     - The peak test is circular, and bins 0 and 1,023 are tested against
+       each other after the last bin (specification, "Peaks").
+     - bench run detect (peaks across bins 1,023 and 0 and across 511 and
+       512)
+     - planned
+   * - R7
+     - A channel-0 profile at threshold 2^20 is followed by a channel-1
+       profile at 2^28, and bin 1,022 of the first, a target at 2^24, is
+       tested after the threshold has switched and is lost.
+     - moderate
+     - The threshold travels with the bins through the magnitude pipeline
+       (specification, "Detector").
+     - bench run detect (very different thresholds, targets in the last
+       three bins)
+     - planned
+   * - R8
+     - With the output start following the CORDIC, a profile with two
+       targets starts its output at about cycle 1,079 and the next, with
+       eight, at 2,247, a spacing of 1,168 cycles against the limit of 1,024.
+     - moderate
+     - Each output profile starts a fixed ``START_DELAY`` after its last bin,
+       as if every entry were full (specification, "Sequencer and output").
+     - bench run schedule (8, 2, 0 and 8 targets), bench run workload
+     - planned
+   * - R9
+     - A ``clk`` reset between the two synchronizer edges of a read's
+       acknowledge clears the read-data hold register, and a read of a gain
+       entry holding 0x5A3C returns 0 or a mix of bits.
+     - moderate
+     - The hold register and the ``clk``-side address and write data take no
+       reset, and only the request and acknowledge levels do (specification,
+       "Resets").
+     - bench run reset_clk (a reset in each cycle of a read and a write)
+     - planned
+   * - R10
+     - Two chained CORDIC iterations take 10.7 to 14.5 ns against about
+       10.3 ns, and the budget had counted 0.5 ns for clock-to-output and
+       setup, half the Liberty figure.
+     - moderate
+     - One iteration per cycle, 36 cycles per target, 1,337 cycles of
+       latency at 8 lanes, and 1.1 ns for clock-to-output and setup
+       (specification, "Timing budget").
+     - placed timing at the slow corner with every derate, bench run
+       workload (``latency_cycles``)
+     - planned
+   * - R11
+     - A 30 um gap less its halos leaves rows under 14 um that get no tap,
+       so the port-1 tie cells can't be placed, and the gap must also carry
+       ten port-0 pins and six port-1 pins.
+     - moderate
+     - 60 um gaps under a soft blockage that admits only the tie cells
+       (specification, "Floorplan").
+     - global route (no overflow in the gaps), tap check of the placed
+       design
+     - planned
+   * - R12
+     - The output gap, about 170 by 417 um, would hold the output FIFO and
+       the final sum at 62 to 72% at the start and about 80% after the clock
+       tree and repair.
+     - moderate
+     - The FIFO sits in the channel at the gap's mouth, and only the final
+       compressor, adder, saturation and output registers sit in the gap
+       (specification, "Floorplan").
+     - global route (congestion map and density of the output gap)
+     - planned
+   * - R13
+     - About 306 rows of the west band above and below the channel run from
+       the west edge to the halo of B0 and meet no met4 stripe, so their
+       rails never reach met5.
+     - moderate
+     - met4 stripes run wherever there are rows (specification, "Power
+       grid").
+     - check_power_grid on both nets in CI, IR-drop check
+     - planned
+   * - S1
+     - With bin 1,023 of P0 unread, P1 complete and P2 written up to bin
+       1,022, the block takes one more bin and the output stalls for 400
+       cycles. P2's target list then overwrites P1's, which is still waiting
+       for the lanes.
+     - serious
+     - The snapshot copy waits until the lanes have taken the previous
+       shadow set, and the detector holds its list and takes no bins
+       meanwhile (specification, "Detector").
+     - bench run backpressure
+     - planned
+   * - S2
+     - An asserted reset reaches template macro inputs through clear-to-Q
+       paths that static timing does not check, and can change a word that
+       no write addresses.
+     - serious
+     - Every reset is synchronous through the D inputs, and clock gates are
+       open during reset (specification, "Resets").
+     - bench runs reset_clk and reset_both (templates unchanged after resets
+       in compensated traffic), sign-off STA of the reset paths
+     - planned
+   * - S3
+     - After a ``clk`` reset in mid-output the cut profile has no
+       ``out_last``, and the receiver joins it to the next profile.
+     - serious
+     - ``out_first`` marks bin 0, and a receiver discards an unfinished
+       profile when ``out_first`` arrives (specification, "Framing").
+     - bench run reset_clk
+     - planned
+   * - S4
+     - The peak rule said nothing of equal neighbours, so a flat top (I =
+       100, 5000, 5000, 100) gave two targets or none.
+     - moderate
+     - mag[k] > mag[k-1] and mag[k] >= mag[k+1], taken circularly, with
+       equal magnitudes ordered by position (specification, "Peaks" and
+       "Target list").
+     - bench run detect
+     - planned
+   * - S5
+     - After an input gap of about 300 cycles, the output stalls for 400
+       cycles before P0's last step. A lane then starts P1 with a first
+       template word read from the old position.
+     - serious
+     - A first word read before the snapshot that loaded the shadow
+       position is read again before the profile starts (specification,
+       "Lanes and template reads").
+     - bench run backpressure
+     - planned
+
+Open point
+----------
+
+Working the register port through a ``clk`` reset of the minimum length of
+four cycles shows one case that the fixes above do not close. If the reset
+takes effect just after the ``clk`` side has raised the acknowledge of a read,
+the access is carried out again five to eight ``clk`` cycles later (67 to
+107 ns), while the request is still raised. The ``rclk`` side captures the hold register up to
+three ``rclk`` edges (about 120 ns) after the acknowledge rose, so the repeat
+can reload the hold register inside that capture window and return a mix of
+bits. The repeat can also raise an acknowledge that the ``rclk`` side takes
+for the next request. Two fixes would close it. The ``clk`` side could keep
+its acknowledge level through a reset while the synchronized request is high,
+so that no access is repeated, or the minimum length of ``rst_n`` could grow
+to eight ``clk`` cycles, which puts the repeat after the last possible
+capture. Until one is chosen the case stays open, and bench runs reset_clk
+and reset_both must include a ``clk`` reset of the minimum length in each
+cycle of a read.
