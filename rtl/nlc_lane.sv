@@ -1,0 +1,264 @@
+// Ghost lane: target registers, template word buffer and the Booth rows of the complex product.
+// The lane reads one template word in every second step, one slot ahead of use, and keeps the
+// current word, the high half of the previous one and the low half of the first one, so that it
+// can serve bins 0 and 1,023 from the same word at an odd first offset. The selected template
+// value is multiplied by the coefficient in the tile's compressor, as eight Booth rows per
+// component that pass an AND with the active flag.
+module nlc_lane #(
+  parameter int LANES = 8,
+  parameter int INDEX = 0,
+  parameter int SLOT = 0
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic test_enable,
+
+  input  logic snap_load,
+  input  logic snap_used,
+  input  logic snap_enable,
+  input  logic [9:0] snap_pos,
+  input  logic coef_valid,
+  input  logic [$clog2(LANES)-1:0] coef_lane,
+  input  logic [15:0] coef_re,
+  input  logic [15:0] coef_im,
+
+  input  logic address_slot,
+  input  logic address_start,
+  input  logic [9:0] address_index,
+  output logic read_request,
+  output logic [8:0] read_address,
+
+  input  logic capture,
+  input  logic [31:0] template_word,
+  input  logic parity_load,
+  input  logic select_bin,
+  input  logic select_first,
+  input  logic select_last,
+  input  logic select_odd,
+
+  input  logic product_load,
+  output logic [8*(25+$clog2(LANES))-1:0] rows_i,
+  output logic [8*(25+$clog2(LANES))-1:0] rows_q
+);
+
+  localparam int WIDTH = 25 + $clog2(LANES);
+
+  logic [9:0] shadow_offset;
+  logic shadow_flag;
+  logic [15:0] shadow_re;
+  logic [15:0] shadow_im;
+
+  logic [8:0] address_base;
+  logic address_flag;
+  logic parity;
+
+  logic product_flag;
+  logic [15:0] active_re;
+  logic [15:0] active_im;
+  logic [16:0] negated_re;
+  logic [16:0] negated_im;
+
+  logic gated_clk;
+  logic [31:0] current_word;
+  logic [15:0] previous_high;
+  logic [15:0] first_low;
+  logic [15:0] value;
+  logic [15:0] selected;
+  logic [15:0] product_value;
+
+  // Shadow set
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow_offset <= '0;
+      shadow_flag <= 1'b0;
+    end else if (snap_load) begin
+      shadow_offset <= 10'd0 - snap_pos;
+      shadow_flag <= snap_used & snap_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow_re <= '0;
+      shadow_im <= '0;
+    end else if (coef_valid && coef_lane == ($clog2(LANES))'(INDEX)) begin
+      shadow_re <= coef_re;
+      shadow_im <= coef_im;
+    end
+  end
+
+  // Active set, taken from the shadow set as bin 0 passes each stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      address_base <= '0;
+      address_flag <= 1'b0;
+    end else if (address_start) begin
+      address_base <= shadow_offset[9:1];
+      address_flag <= shadow_flag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parity <= 1'b0;
+    end else if (parity_load) begin
+      parity <= shadow_offset[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_flag <= 1'b0;
+      active_re <= '0;
+      active_im <= '0;
+      negated_re <= '0;
+      negated_im <= '0;
+    end else if (product_load) begin
+      product_flag <= shadow_flag;
+      active_re <= shadow_re;
+      active_im <= shadow_im;
+      negated_re <= 17'd0 - {shadow_re[15], shadow_re};
+      negated_im <= 17'd0 - {shadow_im[15], shadow_im};
+    end
+  end
+
+  // Read address
+  // Step k reads word (first word + k/2 + 1). Steps 1,022 and 1,023 read the next profile's
+  // first word, and step 0 still finds the new position only in the shadow set.
+  logic use_shadow;
+  logic [8:0] base;
+  logic [8:0] advance;
+
+  always_comb begin
+    use_shadow = (address_index == 10'd0) || (address_index[9:1] == 9'd511);
+    base = use_shadow ? shadow_offset[9:1] : address_base;
+    advance = (address_index[9:1] == 9'd511) ? 9'd0 : address_index[9:1] + 9'd1;
+    read_address = base + advance;
+    read_request = address_slot & (use_shadow ? shadow_flag : address_flag);
+  end
+
+  // Word buffer
+  nlc_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(rst | address_flag | product_flag | capture),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      current_word <= '0;
+    end else if (capture) begin
+      current_word <= template_word;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      previous_high <= '0;
+    end else if (select_bin) begin
+      previous_high <= current_word[31:16];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      first_low <= '0;
+    end else if (select_first) begin
+      first_low <= current_word[15:0];
+    end
+  end
+
+  // Template value for the bin at the select stage
+  always_comb begin
+    if (!parity) begin
+      selected = select_odd ? previous_high : current_word[15:0];
+    end else if (select_last) begin
+      selected = first_low;
+    end else begin
+      selected = select_odd ? current_word[15:0] : current_word[31:16];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      value <= '0;
+    end else if (select_bin) begin
+      value <= selected;
+    end
+  end
+
+  // The lane in the even slot selects one stage early and delays its value to meet its partner.
+  if (SLOT == 1) begin : g_delay
+    logic [15:0] value_delayed;
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        value_delayed <= '0;
+      end else begin
+        value_delayed <= value;
+      end
+    end
+    assign product_value = value_delayed;
+  end else begin : g_direct
+    assign product_value = value;
+  end
+
+  // Booth rows
+  // Each row holds one radix-4 multiple of a coefficient (18 bits) with its sign bit inverted.
+  // The constant that completes the sign extension is added once for all lanes in the final
+  // compressor. A lane that is not active gives zero multiples, whose rows sum to the same
+  // constant, so the AND is applied to the digit selects.
+  function automatic logic [17:0] multiple(input logic [2:0] bits, input logic negate,
+                                           input logic flag, input logic [15:0] plain,
+                                           input logic [16:0] negated);
+    logic one;
+    logic two;
+    logic up;
+    logic [17:0] single;
+    logic [17:0] single_negated;
+
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    up = bits[2] ^ negate;
+    single = {{2{plain[15]}}, plain};
+    single_negated = {negated[16], negated};
+    multiple = ({18{flag & one & ~up}} & single)
+             | ({18{flag & two & ~up}} & {single[16:0], 1'b0})
+             | ({18{flag & one & up}} & single_negated)
+             | ({18{flag & two & up}} & {single_negated[16:0], 1'b0});
+  endfunction
+
+  function automatic logic [WIDTH-1:0] place(input logic [17:0] row, input int digit);
+    logic [WIDTH-1:0] extended;
+
+    extended = WIDTH'({~row[17], row[16:0]});
+    place = extended << (2 * digit);
+  endfunction
+
+  logic [7:0] template_i;
+  logic [7:0] template_q;
+  logic [8:0] digits_i;
+  logic [8:0] digits_q;
+
+  assign template_i = product_value[15:8];
+  assign template_q = product_value[7:0];
+  assign digits_i = {template_i, 1'b0};
+  assign digits_q = {template_q, 1'b0};
+
+  // The rows carry the products negated, since the product-sum subtracts them from the bin.
+  for (genvar digit = 0; digit < 4; digit++) begin : g_rows
+    // I: -(cr*tI - ci*tQ)
+    assign rows_i[digit*WIDTH +: WIDTH] =
+      place(multiple(digits_i[2*digit +: 3], 1'b1, product_flag, active_re, negated_re), digit);
+    assign rows_i[(digit+4)*WIDTH +: WIDTH] =
+      place(multiple(digits_q[2*digit +: 3], 1'b0, product_flag, active_im, negated_im), digit);
+
+    // Q: -(cr*tQ + ci*tI)
+    assign rows_q[digit*WIDTH +: WIDTH] =
+      place(multiple(digits_q[2*digit +: 3], 1'b1, product_flag, active_re, negated_re), digit);
+    assign rows_q[(digit+4)*WIDTH +: WIDTH] =
+      place(multiple(digits_i[2*digit +: 3], 1'b1, product_flag, active_im, negated_im), digit);
+  end
+
+endmodule
