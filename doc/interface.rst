@@ -241,6 +241,11 @@ release, the domain leaves reset after E3, ``in_ready`` is high after E3 and
 the first bin can be taken at E4. Each of these moves one edge later when the
 reset input changes inside the synchronizer's setup and hold window.
 
+Up to E3 the register port runs as usual, so ``reg_ack`` can still rise at E1
+or E2 for an access that has already been carried out, even after the
+requester has lowered ``reg_req`` in its own reset. Such an acknowledge
+comes at most once in a reset, and the requester may ignore it.
+
 ================================= ================================================== ===============================================
 Port or state                     During ``rst_n`` alone                             During ``rrst_n`` alone
 ================================= ================================================== ===============================================

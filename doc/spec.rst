@@ -10,7 +10,8 @@ processor. The chip has one instance.
 
 The block is one flat level, ``diaspore_nlc``, in sky130hd. It is signed off
 at 75 MHz (13.333 ns) at the slow corner ss_100C_1v60 with the Grade 1 aging
-derates, and for hold also at ff_n40C_1v95. It has about 38,000 cells and
+derates, and for hold also at ff_n40C_1v95. It has about 84,000 cells
+(planned at 38,000, see Sizes) and
 eight 512x32 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``).
 
 Operation
@@ -50,29 +51,44 @@ Gain table               32 x 16 bits                  flip-flops in the registe
 Channel thresholds       4 x 32 bits                   one per virtual channel
 ======================== ============================= =========================================
 
-``LANES`` sets the area. We take the first cell count from the synthesized
-netlist with scan and clock gates, and keep whichever of 6 and 8 lands nearest
-38,000 cells. If 8 lanes stay far from that figure, the planned size is
-corrected, never padded. Odd counts are not used, because one template macro
-serves a pair of lanes. Ten lanes are not used either, since five template
-macros make the south row 3.7 to 3.9 mm long, and the 3:1 core around it
-(about 5 mm2) would leave 38,000 cells at about 23% utilization.
+``LANES`` sets the area. The first cell count is taken from the synthesized
+netlist with scan and clock gates. Odd counts are not used, because one
+template macro serves a pair of lanes. Ten lanes are not used either, since
+five template macros make the south row 3.7 to 3.9 mm long, and the 3:1 core
+around it (about 5 mm2) would leave the logic at about 23% utilization.
 
-The cell budget at 8 lanes is below. The first synthesis replaces it with
-measured counts.
+``LANES`` is 8. The plan's estimate of 38,000 cells assumed cells of about
+13 um2 on average. The first synthesis with the flow's delay-oriented mapping
+(run ``synth-lanes`` in runs/) gave the same logic area as the plan, but in
+smaller cells:
 
-========================================== ============ ============
-Unit                                       8 lanes      6 lanes
-========================================== ============ ============
-Input stage and sequencer                  1,500        1,500
-Detector                                   5,000        5,000
-CORDIC and gain table                      5,000        5,000
-Lanes with their tile stages, 2,200 each   17,600       13,200
-Product-sum                                4,000        4,000
-Output FIFO                                2,500        2,500
-Register port and register file            2,000        2,000
-Total                                      37,600       33,200
-========================================== ============ ============
+=========== ============ ================= ====================================
+``LANES``   Cells        Logic area        Starting utilization of the strip
+=========== ============ ================= ====================================
+8           83,880       0.48 mm2          46% (the two outlines agree)
+6           67,820       0.39 mm2          about 30% (north row sets the width)
+=========== ============ ================= ====================================
+
+Neither count lies near 38,000, and both lie about 10% from the 76,000 of
+the locked limits. Six lanes would cut the compensation to six targets and
+leave the strip at about 30% utilization against the 46% target, so 8 lanes
+are kept and the planned size is corrected to 84,000 cells. No logic was
+added or removed to move the count.
+
+The budget below is by unit at 8 lanes, from the first synthesis.
+
+========================================== ============ =============
+Unit                                       Cells area   Note
+========================================== ============ =============
+Input stage                                12,400 um2
+Detector                                   70,500 um2   list and snapshot
+CORDIC                                     14,500 um2
+Sequencer                                  9,200 um2
+Four tiles (two lanes, one stage each)     305,000 um2  macros excluded
+Product-sum centre                         11,900 um2
+Output FIFO                                18,300 um2
+Register port, register file, gain table   39,500 um2
+========================================== ============ =============
 
 Clocks and modes
 ----------------
@@ -200,8 +216,9 @@ Phase tripling and gain index::
     else:      p = floor(log2(m)); idx = min(31, 2*p + bit(m, p-1) - 2)
     g = GAIN[idx]                # signed 16-bit
 
-The index steps twice per octave of the target magnitude, so software can
-write any gain curve over the full 16-bit range. Note that the CORDIC gain
+The index steps twice per octave of the target magnitude. Since ``m`` never
+exceeds 76,317, the index never exceeds 30, and GAIN31 is a plain register
+that the CORDIC never selects. Note that the CORDIC gain
 of 1.6468 in ``m`` and in the rotation below is not removed, and the gain
 table is written with it taken into account.
 
@@ -310,8 +327,11 @@ Input stage
 
 A two-entry skid buffer makes ``in_ready`` a register. Bins leave the skid
 buffer in order, at most one per cycle, when the buffer write is allowed and
-the detector is ready. The bin counter, the framing rules and the sampling
-at bin 0 act on bins as they leave the skid buffer.
+the detector is ready. ``in_chan``, CTRL.ENABLE and the channel's threshold
+are sampled when bin 0 is accepted on the link (``in_valid`` and ``in_ready``
+high), so a register write that lands while bin 0 waits in the skid buffer
+does not reach that profile. A framing counter on the link side follows the
+same handshake. BUSY counts a profile from the same point.
 
 Each profile that completes moves the write pointer to the other half. A
 dropped profile leaves it on the same half, which is written again.
@@ -466,9 +486,12 @@ takes its reset through its D inputs (synchronous reset), so static timing
 covers every reset path, and no output or SRAM input changes between clock
 edges. Clock gates are held open during reset.
 
-``rst_n`` alone returns every ``clk``-domain register to its reset value,
-except the register file's copies of the register-port address and data and
-its read-data hold register. Profiles in flight are dropped, and an output
+``rst_n`` alone returns every ``clk``-domain control register to its reset
+value. Data registers whose contents are used only under a valid flag (the
+detector's pipeline, window, list and snapshot data, the CORDIC's iteration
+registers) keep their values, because the flags are reset. The register
+file's copies of the register-port address and data and its read-data hold
+register take no reset either. Profiles in flight are dropped, and an output
 profile that has started is cut short without ``out_last``. The SRAM contents
 are kept. ``in_ready`` and ``out_valid`` fall one edge before the rest of the
 domain and stay low until the synchronized reset has ended. The register
@@ -478,7 +501,16 @@ completes after it.
 
 ``rrst_n`` alone returns the register port to idle with ``reg_ack`` low and
 leaves the ``clk``-domain registers as they are. The port takes no new
-request until the handshake from before the reset has returned to idle.
+request until the handshake from before the reset has returned to idle and
+four more ``rclk`` edges have passed. The wait covers an acknowledge that a
+``clk`` reset drops and raises again for a request that the ``rclk`` side has
+already finished, and it assumes that ``clk`` runs at least twice as fast as
+``rclk``.
+
+At power-up both resets are asserted, and ``rst_n`` is released no earlier
+than 4 ``rclk`` cycles after ``rrst_n`` was asserted. Otherwise the ``clk``
+side may carry out the access that the random start state of the register
+port describes.
 
 ======== ========================= ===============================================
 Reset    Minimum length            Reason
@@ -602,8 +634,8 @@ table. The other is the 3:1 core in which the synthesized cells fill 46% of the
 placeable area. Starting utilization is the area of the cells at the start of
 placement (scan flops included, taps and fill excluded) over the placeable
 area, which is the core less the macros and their halos. At 46%, the 1.06 mm2
-of placeable area takes about 0.49 mm2 of cells, about 13 um2 for each of
-38,000 cells, so at the planned size the two outlines agree within a few
+of placeable area takes about 0.49 mm2 of cells. The synthesized netlist at 8
+lanes has 0.48 mm2 of cells, so the two outlines agree within a few
 percent. A macro's halo lies on its three sides away from the core edge, and
 two halos leave 40 um of rows in a 60 um gap. The die is then about 3.22 mm by
 1.07 mm, with the core margin of 10 um on each side. At 6 lanes the north row

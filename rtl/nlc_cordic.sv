@@ -23,10 +23,27 @@ module nlc_cordic #(
 
   localparam int LANE_BITS = $clog2(LANES);
 
-  localparam logic [15:0] ANGLES [16] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81,
-    16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1, 16'd1, 16'd0
-  };
+  // Binary angles of atan(2^-i)
+  function automatic logic [15:0] angle(input logic [3:0] index);
+    case (index)
+      4'd0: return 16'd8192;
+      4'd1: return 16'd4836;
+      4'd2: return 16'd2555;
+      4'd3: return 16'd1297;
+      4'd4: return 16'd651;
+      4'd5: return 16'd326;
+      4'd6: return 16'd163;
+      4'd7: return 16'd81;
+      4'd8: return 16'd41;
+      4'd9: return 16'd20;
+      4'd10: return 16'd10;
+      4'd11: return 16'd5;
+      4'd12: return 16'd3;
+      4'd13: return 16'd1;
+      4'd14: return 16'd1;
+      default: return 16'd0;
+    endcase
+  endfunction
 
   typedef enum logic [2:0] {
     LOAD,
@@ -58,6 +75,9 @@ module nlc_cordic #(
   assign target_used = entry_used[lane];
 
   // Iteration datapath
+  // positive selects x + (y >> i), y - (x >> i), z + A[i]. It is a register
+  // loaded with the sign that the previous cycle produced, so the sign bit
+  // does not fan out to both adders at the start of the cycle.
   // The rotation's pre-rotation needs -g. We load the ones' complement and
   // let the first rotation iteration add the missing one through the adder
   // carries, so no negation sits behind the gain table read. Since y is 0
@@ -71,26 +91,26 @@ module nlc_cordic #(
   logic signed [18:0] y_next;
   logic [15:0]        z_next;
 
-  assign positive = (step == VECTOR) ? !y[18] : z[15];
   assign subtract_x = !positive && !negate_pending;
   assign subtract_y = positive;
   assign shifted_x = x >>> iteration;
   assign shifted_y = y >>> iteration;
   assign x_next = x + (shifted_y ^ {19{subtract_x}}) + 19'(subtract_x || negate_pending);
   assign y_next = y + (shifted_x ^ {19{subtract_y}}) + 19'(subtract_y ^ negate_pending);
-  assign z_next = positive ? z + ANGLES[iteration] : z - ANGLES[iteration];
+  assign z_next = positive ? z + angle(iteration) : z - angle(iteration);
 
   // Gain index
-  // Twice the octave of m plus the bit below its leading one, less 2
-  function automatic logic [4:0] octave_index(input logic [17:0] value);
-    logic [5:0] index;
+  // Twice the octave of m plus the bit below its leading one, less 2. Since
+  // m stays below 2^17 the index never exceeds 31 and needs no limit.
+  function automatic logic [4:0] octave_index(input logic [16:0] value);
+    logic [4:0] index;
     index = '0;
-    for (int p = 1; p < 18; p++) begin
+    for (int p = 1; p < 17; p++) begin
       if (value[p]) begin
-        index = 6'(2 * p - 2) + 6'(value[p-1]);
+        index = 5'(2 * p - 2) + 5'(value[p-1]);
       end
     end
-    return (index > 6'd31) ? 5'd31 : index[4:0];
+    return index;
   endfunction
 
   // Rotation pre-rotation
@@ -139,7 +159,7 @@ module nlc_cordic #(
             end
           end
           INDEX: begin
-            gain_index <= octave_index(x[17:0]);
+            gain_index <= octave_index(x[16:0]);
             step <= GAIN;
           end
           GAIN: begin
@@ -168,22 +188,37 @@ module nlc_cordic #(
     end
   end
 
+  // Vectoring pre-rotation
+  logic signed [18:0] x_start;
+  logic signed [18:0] y_start;
+
+  assign x_start = (target_i < 0) ? -19'(target_i) : 19'(target_i);
+  assign y_start = (target_i < 0) ? -19'(target_q) : 19'(target_q);
+
   // Datapath registers
   always_ff @(posedge clk) begin
     if (start || (running && step == LOAD)) begin
-      x <= (target_i < 0) ? -19'(target_i) : 19'(target_i);
-      y <= (target_i < 0) ? -19'(target_q) : 19'(target_q);
+      x <= x_start;
+      y <= y_start;
       z <= (target_i < 0) ? 16'h8000 : 16'h0000;
-    end else if (running && (step == VECTOR || step == ROTATE)) begin
+      positive <= !y_start[18];
+    end else if (running && step == VECTOR) begin
       x <= x_next;
       y <= y_next;
       z <= z_next;
+      positive <= !y_next[18];
+    end else if (running && step == ROTATE) begin
+      x <= x_next;
+      y <= y_next;
+      z <= z_next;
+      positive <= z_next[15];
     end else if (running && step == INDEX) begin
       z <= z + {z[14:0], 1'b0};
     end else if (running && step == GAIN) begin
       x <= gain_loaded;
       y <= '0;
       z <= {z[15] ^ left_half, z[14:0]};
+      positive <= z[14];
     end
   end
 

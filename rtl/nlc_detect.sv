@@ -33,34 +33,43 @@ module nlc_detect #(
   // row the rows add up to the magnitude plus 2^32. They are 33 bits wide so
   // that this holds exactly modulo 2^33, which the threshold test relies on.
   localparam int ROWS = 19;
+  localparam int WIDTH = 33;
 
-  typedef logic [ROWS-1:0][32:0] row_set_t;
+  typedef logic [ROWS-1:0][WIDTH-1:0] row_set_t;
 
-  function automatic logic [8:0][32:0] square_rows(input logic [15:0] value);
-    logic [8:0][32:0] rows;
+  function automatic logic [9*WIDTH-1:0] square_rows(input logic [15:0] value);
+    logic [9*WIDTH-1:0] rows;
     rows = '0;
     for (int i = 0; i < 15; i++) begin
-      rows[8][2*i] = value[i];
-      rows[0][i+16] = !(value[15] && value[i]);
+      rows[8*WIDTH+2*i] = value[i];
+      rows[i+16] = !(value[15] && value[i]);
       for (int j = i + 1; j < 15; j++) begin
-        rows[(i < 8) ? i : i - 7][i+j+1] = value[i] && value[j];
+        rows[((i < 8) ? i : i - 7)*WIDTH+i+j+1] = value[i] && value[j];
       end
     end
-    rows[8][30] = value[15];
+    rows[8*WIDTH+30] = value[15];
     return rows;
   endfunction
 
   function automatic row_set_t compress(input row_set_t rows, input int count);
-    row_set_t result;
-    int groups;
+    logic [ROWS*WIDTH-1:0] flat;
+    logic [ROWS*WIDTH-1:0] result;
+    logic [WIDTH-1:0]      a;
+    logic [WIDTH-1:0]      b;
+    logic [WIDTH-1:0]      c;
+    int                    groups;
+    flat = rows;
     result = '0;
     groups = count / 3;
     for (int g = 0; g < groups; g++) begin
-      result[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
-      result[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+      a = flat[3*g*WIDTH +: WIDTH];
+      b = flat[(3*g+1)*WIDTH +: WIDTH];
+      c = flat[(3*g+2)*WIDTH +: WIDTH];
+      result[2*g*WIDTH +: WIDTH] = a ^ b ^ c;
+      result[(2*g+1)*WIDTH +: WIDTH] = ((a & b) | (a & c) | (b & c)) << 1;
     end
     for (int r = 3 * groups; r < count; r++) begin
-      result[r-groups] = rows[r];
+      result[(r-groups)*WIDTH +: WIDTH] = flat[r*WIDTH +: WIDTH];
     end
     return result;
   endfunction
@@ -168,25 +177,35 @@ module nlc_detect #(
   // Profile tail
   // tail[0] tests bin 1023 against bin 0, tail[1] forms the candidate of
   // bin 0 and tail[2] inserts it. The complete list then waits in list_done
-  // until the snapshot copy. copy_now is a register, because it enables
-  // every snapshot flop and clears the list, and it is decided one cycle
-  // early from snap_allow, which stays high until our own snap_load.
+  // until the snapshot copy. The copy and the list clear are decided a cycle
+  // ahead into registers of their own, because the copy enables every
+  // snapshot flop and the clear sits in front of the insertion compare.
+  // Deciding early is safe as snap_allow stays high until our snap_load.
   logic [2:0] tail;
   logic       list_done;
   logic       list_closed;
   logic       copy_now;
+  logic       clear_now;
+  logic [2:0] tail_next;
+  logic       done_next;
+  logic       copy_next;
 
   assign list_closed = (|tail) || list_done;
+  assign tail_next = {tail[1:0], s2_valid && s2_close};
+  assign done_next = tail[2] || (list_done && !copy_now);
+  assign copy_next = done_next && snap_allow;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tail <= 3'b000;
       list_done <= 1'b0;
       copy_now <= 1'b0;
+      clear_now <= 1'b0;
     end else begin
-      tail <= {tail[1:0], s2_valid && s2_close};
-      list_done <= tail[2] || (list_done && !copy_now);
-      copy_now <= (tail[2] || (list_done && !copy_now)) && snap_allow;
+      tail <= tail_next;
+      list_done <= done_next;
+      copy_now <= copy_next;
+      clear_now <= copy_next || (s1_valid && s1_drop && !((|tail_next) || done_next));
     end
   end
 
@@ -257,22 +276,20 @@ module nlc_detect #(
     end
   end
 
-  // Drop and clear
-  // A dropped profile clears the list only while the list is its own. During
-  // the previous profile's tail the candidate still belongs to that profile
-  // and is inserted as usual.
+  // Drop
+  // A dropped profile clears the list only while the list is its own, and
+  // its last candidate is discarded. During the previous profile's tail the
+  // candidate still belongs to that profile and is inserted as usual.
   logic drop_now;
-  logic clear_now;
   logic insert_now;
 
   assign drop_now = s2_valid && s2_drop;
-  assign clear_now = copy_now || (drop_now && !list_closed);
   assign insert_now = candidate_valid && !(drop_now && !(|tail));
 
   // Sorted list
   // Keys are unique within a profile and unused entries sit at the bottom,
-  // so outranks is a thermometer code and the entry above the insertion
-  // point is the only one that takes the candidate.
+  // so outranks is a thermometer code. The first entry that the candidate
+  // outranks takes it, and every entry below takes its upper neighbour.
   logic [LANES-1:0]       entry_used;
   logic [LANES-1:0][31:0] entry_magnitude;
   logic [LANES-1:0][9:0]  entry_position;

@@ -62,9 +62,7 @@ module nlc_lane #(
   logic [31:0] current_word;
   logic [15:0] previous_high;
   logic [15:0] first_low;
-  logic [15:0] value;
   logic [15:0] selected;
-  logic [15:0] product_value;
 
   // Shadow set
   always_ff @(posedge clk) begin
@@ -93,7 +91,7 @@ module nlc_lane #(
       address_base <= '0;
       address_flag <= 1'b0;
     end else if (address_start) begin
-      address_base <= shadow_offset[9:1];
+      address_base <= shadow_offset[9:1] + 9'd1;
       address_flag <= shadow_flag;
     end
   end
@@ -123,17 +121,22 @@ module nlc_lane #(
   end
 
   // Read address
-  // Step k reads word (first word + k/2 + 1). Steps 1,022 and 1,023 read the next profile's
-  // first word, and step 0 still finds the new position only in the shadow set.
+  // Step k reads word (first word + k/2 + 1), and the active base already holds the first word
+  // plus one. Steps 1,022 and 1,023 read the next profile's first word, and step 0 still finds
+  // the new position only in the shadow set.
+  logic next_first;
   logic use_shadow;
-  logic [8:0] base;
-  logic [8:0] advance;
 
   always_comb begin
-    use_shadow = (address_index == 10'd0) || (address_index[9:1] == 9'd511);
-    base = use_shadow ? shadow_offset[9:1] : address_base;
-    advance = (address_index[9:1] == 9'd511) ? 9'd0 : address_index[9:1] + 9'd1;
-    read_address = base + advance;
+    next_first = address_index[9:1] == 9'd511;
+    use_shadow = next_first || address_index == 10'd0;
+    if (next_first) begin
+      read_address = shadow_offset[9:1];
+    end else if (address_index == 10'd0) begin
+      read_address = shadow_offset[9:1] + 9'd1;
+    end else begin
+      read_address = address_base + address_index[9:1];
+    end
     read_request = address_slot & (use_shadow ? shadow_flag : address_flag);
   end
 
@@ -180,85 +183,108 @@ module nlc_lane #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      value <= '0;
-    end else if (select_bin) begin
-      value <= selected;
-    end
-  end
-
-  // The lane in the even slot selects one stage early and delays its value to meet its partner.
-  if (SLOT == 1) begin : g_delay
-    logic [15:0] value_delayed;
-
-    always_ff @(posedge gated_clk) begin
-      if (rst) begin
-        value_delayed <= '0;
-      end else begin
-        value_delayed <= value;
-      end
-    end
-    assign product_value = value_delayed;
-  end else begin : g_direct
-    assign product_value = value;
-  end
-
-  // Booth rows
-  // Each row holds one radix-4 multiple of a coefficient (18 bits) with its sign bit inverted.
-  // The constant that completes the sign extension is added once for all lanes in the final
-  // compressor. A lane that is not active gives zero multiples, whose rows sum to the same
-  // constant, so the AND is applied to the digit selects.
-  function automatic logic [17:0] multiple(input logic [2:0] bits, input logic negate,
-                                           input logic flag, input logic [15:0] plain,
-                                           input logic [16:0] negated);
+  // Booth digits
+  // Each radix-4 digit of the template value is kept as four one-hot selects (+1, +2, -1, -2),
+  // decoded before the product stage so that the stage holds only the selects and the adders.
+  function automatic logic [3:0] digit_selects(input logic [2:0] bits);
     logic one;
     logic two;
-    logic up;
-    logic [17:0] single;
-    logic [17:0] single_negated;
 
     one = bits[1] ^ bits[0];
     two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    up = bits[2] ^ negate;
-    single = {{2{plain[15]}}, plain};
-    single_negated = {negated[16], negated};
-    multiple = ({18{flag & one & ~up}} & single)
-             | ({18{flag & two & ~up}} & {single[16:0], 1'b0})
-             | ({18{flag & one & up}} & single_negated)
-             | ({18{flag & two & up}} & {single_negated[16:0], 1'b0});
+    digit_selects = {two & bits[2], one & bits[2], two & ~bits[2], one & ~bits[2]};
   endfunction
 
-  function automatic logic [WIDTH-1:0] place(input logic [17:0] row, input int digit);
+  function automatic logic [31:0] booth(input logic [15:0] pair);
+    logic [8:0] digits_i;
+    logic [8:0] digits_q;
+
+    digits_i = {pair[15:8], 1'b0};
+    digits_q = {pair[7:0], 1'b0};
+    for (int digit = 0; digit < 4; digit++) begin
+      booth[4*digit +: 4] = digit_selects(digits_i[2*digit +: 3]);
+      booth[16+4*digit +: 4] = digit_selects(digits_q[2*digit +: 3]);
+    end
+  endfunction
+
+  logic [31:0] product_digits;
+
+  // The lane in the even slot selects one stage early and decodes on the way to its partner.
+  if (SLOT == 1) begin : g_delay
+    logic [15:0] value;
+    logic [31:0] digits_delayed;
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        value <= '0;
+      end else if (select_bin) begin
+        value <= selected;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        digits_delayed <= '0;
+      end else begin
+        digits_delayed <= booth(value);
+      end
+    end
+
+    assign product_digits = digits_delayed;
+  end else begin : g_direct
+    logic [31:0] digits;
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        digits <= '0;
+      end else if (select_bin) begin
+        digits <= booth(selected);
+      end
+    end
+
+    assign product_digits = digits;
+  end
+
+  // Booth rows
+  // Each row holds one multiple of a coefficient (18 bits) with its sign bit inverted. The
+  // constant that completes the sign extension is added once for all lanes in the final
+  // compressor. A lane that is not active gives zero multiples, whose rows sum to the same
+  // constant, so the AND with the active flag is applied to the digit selects. The rows carry
+  // the products negated, since the product-sum subtracts them from the bin.
+  function automatic logic [WIDTH-1:0] row(input logic [3:0] selects, input logic negate,
+                                           input logic flag, input logic [15:0] plain,
+                                           input logic [16:0] negated, input int digit);
+    logic [3:0] signed_selects;
+    logic [17:0] single;
+    logic [17:0] single_negated;
+    logic [17:0] multiple;
     logic [WIDTH-1:0] extended;
 
-    extended = WIDTH'({~row[17], row[16:0]});
-    place = extended << (2 * digit);
+    signed_selects = negate ? {selects[1:0], selects[3:2]} : selects;
+    single = {{2{plain[15]}}, plain};
+    single_negated = {negated[16], negated};
+    multiple = ({18{flag & signed_selects[0]}} & single)
+             | ({18{flag & signed_selects[1]}} & {single[16:0], 1'b0})
+             | ({18{flag & signed_selects[2]}} & single_negated)
+             | ({18{flag & signed_selects[3]}} & {single_negated[16:0], 1'b0});
+    extended = WIDTH'({~multiple[17], multiple[16:0]});
+    row = extended << (2 * digit);
   endfunction
 
-  logic [7:0] template_i;
-  logic [7:0] template_q;
-  logic [8:0] digits_i;
-  logic [8:0] digits_q;
-
-  assign template_i = product_value[15:8];
-  assign template_q = product_value[7:0];
-  assign digits_i = {template_i, 1'b0};
-  assign digits_q = {template_q, 1'b0};
-
-  // The rows carry the products negated, since the product-sum subtracts them from the bin.
   for (genvar digit = 0; digit < 4; digit++) begin : g_rows
+    logic [3:0] selects_i;
+    logic [3:0] selects_q;
+
+    assign selects_i = product_digits[4*digit +: 4];
+    assign selects_q = product_digits[16+4*digit +: 4];
+
     // I: -(cr*tI - ci*tQ)
-    assign rows_i[digit*WIDTH +: WIDTH] =
-      place(multiple(digits_i[2*digit +: 3], 1'b1, product_flag, active_re, negated_re), digit);
-    assign rows_i[(digit+4)*WIDTH +: WIDTH] =
-      place(multiple(digits_q[2*digit +: 3], 1'b0, product_flag, active_im, negated_im), digit);
+    assign rows_i[digit*WIDTH +: WIDTH] = row(selects_i, 1'b1, product_flag, active_re, negated_re, digit);
+    assign rows_i[(digit+4)*WIDTH +: WIDTH] = row(selects_q, 1'b0, product_flag, active_im, negated_im, digit);
 
     // Q: -(cr*tQ + ci*tI)
-    assign rows_q[digit*WIDTH +: WIDTH] =
-      place(multiple(digits_q[2*digit +: 3], 1'b1, product_flag, active_re, negated_re), digit);
-    assign rows_q[(digit+4)*WIDTH +: WIDTH] =
-      place(multiple(digits_i[2*digit +: 3], 1'b1, product_flag, active_im, negated_im), digit);
+    assign rows_q[digit*WIDTH +: WIDTH] = row(selects_q, 1'b1, product_flag, active_re, negated_re, digit);
+    assign rows_q[(digit+4)*WIDTH +: WIDTH] = row(selects_i, 1'b1, product_flag, active_im, negated_im, digit);
   end
 
 endmodule

@@ -98,32 +98,17 @@ module nlc_sum #(
   end
 
   // Carry-propagate adder, rounding shift and saturation
-  // The adder is a Kogge-Stone prefix tree of five levels, since a ripple carry over 28 bits
-  // does not fit the period at the slow corner. Only the bits above the fraction are summed.
-  function automatic logic [WIDTH-8:0] upper_sum(input logic [WIDTH-1:0] a,
-                                                 input logic [WIDTH-1:0] b);
-    logic [WIDTH-1:0] half_sum;
-    logic [WIDTH-2:0] group_generate;
-    logic [WIDTH-2:0] group_propagate;
-
-    half_sum = a ^ b;
-    group_generate = a[WIDTH-2:0] & b[WIDTH-2:0];
-    group_propagate = half_sum[WIDTH-2:0];
-    for (int distance = 1; distance < WIDTH - 1; distance = distance * 2) begin
-      for (int position = WIDTH - 2; position >= distance; position--) begin
-        group_generate[position] = group_generate[position]
-                                 | (group_propagate[position] & group_generate[position-distance]);
-        group_propagate[position] = group_propagate[position] & group_propagate[position-distance];
-      end
-    end
-    upper_sum = half_sum[WIDTH-1:7] ^ group_generate[WIDTH-2:6];
-  endfunction
-
+  // Of the seven fraction bits only their carry is needed, and a + b carries out of 7 bits
+  // exactly when a > ~b.
+  logic carry_i;
+  logic carry_q;
   logic [WIDTH-8:0] total_i;
   logic [WIDTH-8:0] total_q;
 
-  assign total_i = upper_sum(compressed[0][0], compressed[0][1]);
-  assign total_q = upper_sum(compressed[1][0], compressed[1][1]);
+  assign carry_i = compressed[0][0][6:0] > ~compressed[0][1][6:0];
+  assign carry_q = compressed[1][0][6:0] > ~compressed[1][1][6:0];
+  assign total_i = compressed[0][0][WIDTH-1:7] + compressed[0][1][WIDTH-1:7] + (WIDTH-7)'(carry_i);
+  assign total_q = compressed[1][0][WIDTH-1:7] + compressed[1][1][WIDTH-1:7] + (WIDTH-7)'(carry_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin

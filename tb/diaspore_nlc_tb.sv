@@ -672,9 +672,15 @@ module diaspore_nlc_tb;
         clk_low_edges = 0;
       clk_high_edges++;
     end
-    if (checks_on && ((!rst_n && clk_low_edges >= 4) || (rst_n && clk_high_edges <= 2 && clk_low_edges == 0)))
+    if (checks_on && !test_mode && ((!rst_n && clk_low_edges >= 4) || (rst_n && clk_high_edges <= 2 && clk_low_edges == 0)))
       if (in_ready || out_valid)
         fail("in_ready or out_valid is high during a clk reset");
+
+    // test mode bypasses the synchronizer, so the reset acts at the first edge
+    if (checks_on && test_mode && !rst_n && clk_low_edges >= 2 && (in_ready || out_valid))
+      fail("in_ready or out_valid is high after the first edge of a clk reset in test mode");
+    if (checks_on && test_mode && rst_n && clk_high_edges == 2 && !in_ready)
+      fail("in_ready is low after the first edge that follows a clk reset in test mode");
 
     // stalled output holds
     if (checks_on && previous_out_valid && !previous_out_ready && rst_n && clk_high_edges > 8) begin
@@ -709,6 +715,8 @@ module diaspore_nlc_tb;
   int rclk_low_edges = 0;
   int rclk_high_edges = 100;
   int acks_seen = 0;
+  bit reset_found_request = 1'b0;
+  int reset_acks = 0;
 
   always @(posedge rclk) begin
     rclk_edge_time = $realtime;
@@ -720,8 +728,12 @@ module diaspore_nlc_tb;
         rclk_low_edges = 0;
       rclk_high_edges++;
     end
+    if (!rrst_n && rclk_low_edges == 1) begin
+      reset_found_request = reg_req;
+      reset_acks = 0;
+    end
     if (checks_on) begin
-      if (!rrst_n && rclk_low_edges >= 4 && reg_ack)
+      if (!rrst_n && rclk_low_edges >= (test_mode ? 2 : 4) && reg_ack)
         fail("reg_ack is high during an rclk reset");
       if (rrst_n && rclk_high_edges > 4) begin
         if (reg_ack && !previous_ack && !previous_req)
@@ -731,8 +743,16 @@ module diaspore_nlc_tb;
         if (reg_ack && previous_ack && reg_rdata !== previous_rdata)
           fail("reg_rdata changed while reg_ack was high");
       end
-      if (reg_ack && !previous_ack)
+      // The requester takes no acknowledge at an edge where it is itself in reset
+      if (reg_ack && !previous_ack && rrst_n)
         acks_seen++;
+
+      // Until the port reset acts, the access in flight may still be acknowledged, once
+      if (reg_ack && !previous_ack && !rrst_n) begin
+        if (rclk_low_edges > (test_mode ? 1 : 3) || !reset_found_request || reset_acks > 0)
+          fail("reg_ack rose in an rclk reset without an access in flight");
+        reset_acks++;
+      end
     end
     previous_req = reg_req;
     previous_ack = reg_ack;
@@ -743,6 +763,7 @@ module diaspore_nlc_tb;
   // Register port
 
   bit reg_busy = 1'b0;
+  bit reg_hold_in_reset = 1'b0;
   int reg_accesses = 0;
   int reg_completed = 0;
 
@@ -848,9 +869,9 @@ module diaspore_nlc_tb;
       waited = 0;
       forever begin
         @(posedge rclk);
-        if (!rrst_n)
+        if (!rrst_n && !reg_hold_in_reset)
           break;
-        if (reg_ack) begin
+        if (reg_ack && rrst_n) begin
           call_result = reg_rdata;
           call_done = 1'b1;
           break;
@@ -1260,6 +1281,12 @@ module diaspore_nlc_tb;
       send_command(command);
       send(w_profile(n + 2), 2'(n));
     end
+
+    // in_last two bins after a target, whose candidate is still on its way into the list
+    command = profile_command(P_T8, 2'd0);
+    command.last_bin = 172;
+    send_command(command);
+    send(P_T2, 2'd0);
     wait_all_out();
     check_status(STATUS_EARLY, "EARLY_LAST after early in_last");
     reg_write(ADDR_STATUS, '0);
@@ -1387,6 +1414,41 @@ module diaspore_nlc_tb;
     wait_all_out();
   endtask
 
+  // Output stall once the first profile has issued its last step. The FIFO and the read pipeline
+  // then hold its last eleven bins, so the second profile cannot start until the stall ends, and
+  // the third one completes behind it and waits for its list copy for 'hold' cycles more. The
+  // three differ in channel and the third in ENABLE.
+  task automatic backlog_case(int hold);
+    int first;
+    int start;
+    int closed;
+    int waited = 0;
+    wait_all_out();
+    first = rx_count + 1;
+    start = bin0_count;
+    closed = profiles_in;
+    send(P_W5, 2'd0);
+    send_idle(300);
+    send(P_W6, 2'd3);
+    send(P_W7, 2'd2);
+    stop_profile = first;
+    stop_bin = BINS - 11;
+    stop_armed = 1'b1;
+    wait_bin0(start + 2);
+    set_enable(1'b0);
+    wait_limited(ready_hold, 6000, "the stop eleven bins before the end of the first profile");
+    while (profiles_in < closed + 3 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (profiles_in < closed + 3)
+      fail("the third profile did not complete behind the output stall");
+    wait_cycles(hold);
+    ready_hold = 1'b0;
+    wait_all_out();
+    set_enable(1'b1);
+  endtask
+
   task automatic test_stall();
     drive_t command;
     int stalls_before;
@@ -1430,13 +1492,16 @@ module diaspore_nlc_tb;
       stall_overwrite_case(release_offsets[n]);
     for (int n = 0; n < 4; n++)
       gap_stall_case(gaps[n], stops[n]);
-    finish_run(30);
+    backlog_case(20);
+    backlog_case(21);
+    check_status('0, "STATUS after the output stalls");
+    finish_run(36);
   endtask
 
   // Every register, sticky bits, dropped writes, BUSY and both register sets
   task automatic test_registers();
     int start;
-    logic [31:0] unlisted [11] = '{32'h0004, 32'h000F, 32'h0011 + 32'h3, 32'h0020, 32'h003F, 32'h0060,
+    logic [31:0] unlisted [11] = '{32'h0004, 32'h000F, 32'h0014, 32'h0020, 32'h003F, 32'h0060,
                                    32'h0100, 32'h01FF, 32'h0400, 32'h8003, 32'hFFFF};
     logic [31:0] patterns [4] = '{32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'hFFFF_FFFF, 32'h0000_0001};
     logic [15:0] gain;
@@ -1702,6 +1767,34 @@ module diaspore_nlc_tb;
       reg_check(ADDR_ID, ID_VALUE, '1, "ID in the first rclk cycle after an rclk reset");
       reg_check(ADDR_CTRL, 32'h1, '1, "CTRL over an rclk reset");
     end
+
+    // a request held through the reset is taken again after it and completes
+    reg_hold_in_reset = 1'b1;
+    for (int d = 0; d < 8; d++) begin
+      fork
+        begin
+          logic [31:0] data;
+          bit done;
+          if (d % 2 == 0) begin
+            reg_access(1'b0, ADDR_THRESH + 16'd1, '0, data, done);
+            if (!done || data !== CHANNEL_THRESHOLD[1])
+              fail($sformatf("a read of THRESH1 held through an rclk reset returned %h, done %b", data, done));
+          end else begin
+            reg_access(1'b1, ADDR_CTRL, 32'h1, data, done);
+            if (!done)
+              fail("a write of CTRL held through an rclk reset did not complete");
+          end
+        end
+        begin
+          while (!reg_req)
+            @(posedge rclk);
+          repeat (d) @(posedge rclk);
+          rclk_reset(real'(random_below(3900)) / 100.0, 4 + d % 3);
+        end
+      join
+    end
+    reg_hold_in_reset = 1'b0;
+    reg_check(ADDR_CTRL, 32'h1, '1, "CTRL after writes held through rclk resets");
     wait_all_out();
     reg_check(ADDR_THRESH + 16'd3, CHANNEL_THRESHOLD[3], '1, "THRESH3 at the end");
     finish_run(7);
@@ -1900,7 +1993,21 @@ module diaspore_nlc_tb;
     send(P_W1, 2'd2);
     send(P_W2, 2'd3);
     wait_all_out();
-    finish_run(5);
+
+    // test mode: both resets bypass their synchronizers and act at the next edge
+    test_mode = 1'b1;
+    send(P_W3, 2'd0);
+    wait_output_bin(rx_count + 1, 300);
+    clk_reset(clk_offset(2), 4);
+    rclk_reset(11.0, 4);
+    reg_check(ADDR_ID, ID_VALUE, '1, "ID after an rclk reset in test mode");
+    check_registers_reset("registers after a clk reset in test mode");
+    configure(0);
+    send(P_W4, 2'd1);
+    send(P_W5, 2'd3);
+    wait_all_out();
+    test_mode = 1'b0;
+    finish_run(7);
   endtask
 
   // Full scale, saturation, equal magnitudes, many candidates and every gain entry
@@ -1926,11 +2033,13 @@ module diaspore_nlc_tb;
   // Random traffic: channels, gaps, stalls, ENABLE changes, then framing errors
   task automatic test_random();
     drive_t command;
+    int last;
     cycle_limit = 120000;
     start_up();
     configure(0);
 
-    for (int n = 0; n < 8; n++) begin
+    last = bin0_count + 10;
+    for (int n = 0; n < 10; n++) begin
       command = profile_command(w_profile(random_below(8)), 2'(random_below(4)));
       command.gap_percent = random_below(3) == 0 ? random_below(20) : 0;
       send_command(command);
@@ -1941,7 +2050,8 @@ module diaspore_nlc_tb;
         wait_cycles(1000 + random_below(1000));
       end
       repeat (5) begin
-        wait_bin0(bin0_count + 1 + random_below(2));
+        int next = bin0_count + 1 + random_below(2);
+        wait_bin0(next < last ? next : last);
         set_enable(!ctrl_enable);
       end
     join
