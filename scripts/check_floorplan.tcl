@@ -38,19 +38,6 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/strip.tcl
 source $root/flow/scan_domain.tcl
 
-# Widest gap of a macro row
-proc middle_gap { row } {
-  set widest {}
-  for { set slot 1 } { $slot < [llength $row] } { incr slot } {
-    set left [[[lindex $row [expr { $slot - 1 }]] getBBox] xMax]
-    set right [[[lindex $row $slot] getBBox] xMin]
-    if { $widest == {} || $right - $left > [lindex $widest 1] - [lindex $widest 0] } {
-      set widest [list $left $right]
-    }
-  }
-  return $widest
-}
-
 proc check_all { } {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -62,7 +49,7 @@ proc check_all { } {
 
   # Outline and utilization
   set aspect [expr { double([$core dx]) / [$core dy] }]
-  report [expr { abs($aspect - [strip_setting NLC_ASPECT_RATIO]) < 0.02 }] outline \
+  report [expr { abs($aspect / [strip_setting NLC_ASPECT_RATIO] - 1) <= 0.0101 }] outline \
     [format "core %.2f x %.2f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
   set row_outline [strip_row_width [strip_slots $rows] $macro_width]
   set property [odb::dbDoubleProperty_find $block nlc_start_cell_area]
@@ -79,8 +66,16 @@ proc check_all { } {
       set ok [expr { $start <= $target + 1.0 && abs([um [$core dx]] - $row_outline) <= 1.0 }]
       set bound "the macro rows set the outline"
     }
-    report $ok utilization [format "starting %.2f%% against %s%%, macro-row outline %.1f um wide, %s" \
-      $start $target $row_outline $bound]
+    set placed 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if { [$master getType] == "CORE" } {
+        set placed [expr { $placed + double([$master getWidth]) * [$master getHeight] }]
+      }
+    }
+    set placed [expr { 100 * $placed / pow([$block getDbUnitsPerMicron], 2) / [strip_placeable_area $block] }]
+    report $ok utilization [format "starting %.2f%% against %s%% (%.2f%% once placed), macro-row outline %.1f um wide, %s" \
+      $start $target $placed $row_outline $bound]
   }
 
   # Macro rows
@@ -132,6 +127,8 @@ proc check_all { } {
         set box [$blockage getBBox]
         if { [$blockage isSoft] && [$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1 } {
           set covered 1
+          set y0 [$box yMin]
+          set y1 [$box yMax]
         }
       }
       set intruders {}
@@ -170,8 +167,8 @@ proc check_all { } {
   report [expr { $gaps > 0 }] gap "$gaps gaps between neighbouring macros"
 
   # Pin sides
-  lassign [middle_gap $north] north_left north_right
-  lassign [middle_gap $south] south_left south_right
+  lassign [strip_middle_gap $north] north_left north_right
+  lassign [strip_middle_gap $south] south_left south_right
   set channel_bottom [[[lindex $south 0] getBBox] yMax]
   set channel_top [[[lindex $north 0] getBBox] yMin]
   set misplaced {}
@@ -321,7 +318,7 @@ proc check_scan { block } {
           incr length
           set last [$inst getName]
           set net [[$inst findITerm Q] getNet]
-        } elseif { [llength $flops] == 0 && [lsearch -index 1 $ports "scan_out\[$chain\]"] >= 0 } {
+        } elseif { [llength $flops] == 0 && [lsearch -exact -index 1 $ports "scan_out\[$chain\]"] >= 0 } {
           set ended 1
         } else {
           lappend problems "a net after $last reaches [llength $flops] scan inputs and no scan_out\[$chain\]"
@@ -378,9 +375,48 @@ proc fanout_through_buffers_pin { net pin_name } {
   return $found
 }
 
+# Supplies and legality
+# check_power_grid fails on a supply net with unconnected pins or islands, and check_placement on an
+# illegal cell. Macros must lie inside the core and apart from each other.
+proc check_legality { } {
+  foreach net {VDD VSS} {
+    set failed [catch { check_power_grid -net $net } message]
+    report [expr { !$failed }] supply "check_power_grid -net $net [expr { $failed ? $message : {} }]"
+  }
+  set failed [catch { check_placement -verbose } message]
+  report [expr { !$failed }] legal "check_placement [expr { $failed ? $message : {} }]"
+
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros $inst
+    }
+  }
+  set bad {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+      lappend bad "[$inst getName] outside the core"
+    }
+    foreach other $macros {
+      if { $other == $inst } {
+        break
+      }
+      set obox [$other getBBox]
+      if { [$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax] } {
+        lappend bad "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+  report [expr { [llength $macros] > 0 && [llength $bad] == 0 }] legal "[llength $macros] macros inside the core, apart [join $bad {, }]"
+}
+
 if { [catch {
   read_db $::env(NLC_DB)
   check_all
+  check_legality
 } message] } {
   puts "ERROR: $message"
   exit 2

@@ -1,0 +1,74 @@
+# Diaspore-NLC build
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+FLOW_DIR ?= build/flow
+NUM_CORES ?= 8
+
+WORK_HOME := $(abspath $(FLOW_DIR))
+RESULTS = $(WORK_HOME)/results/sky130hd/diaspore_nlc/base
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACRO_DIR = $(WORK_HOME)/macros
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place check-floorplan macros clean-flow
+
+# Run-time SRAM views
+macros: $(MACRO_DIR)/$(SRAM).lef $(MACRO_DIR)/$(SRAM)_slow.lib $(MACRO_DIR)/$(SRAM)_fast.lib
+
+$(MACRO_DIR)/$(SRAM).lef: $(SRAM_VIEWS)/lef/$(SRAM).lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	test $$(grep -c ANTENNAGATEAREA $@) -eq $$(grep -c 'DIRECTION INPUT' $<)
+
+# The kit has a typical view only, which stands in at both corners.  Each corner
+# gets a copy under a library name of its own, because OpenSTA loads a library
+# name only once.
+$(MACRO_DIR)/$(SRAM)_%.lib: $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' -e '1s/^library *(\([a-zA-Z0-9_]*\))/library (\1_$*)/' $< > $@
+	! grep -q 'max_transition *: *0\.04' $@
+	grep -q '^library ($(SRAM)_TT_1p8V_25C_lib_$*)' $@
+
+# Derates and limits that the SDC sources
+KIT = build/constraints/kit.tcl
+
+$(KIT): scripts/qualify.py
+	python3 scripts/qualify.py --out $(@D)
+
+# Stages
+synth: macros $(KIT)
+	$(ORFS) synth
+
+floorplan: macros $(KIT)
+	$(ORFS) floorplan
+
+place: macros $(KIT)
+	$(ORFS) place
+
+# One step of the stock flow, such as orfs-do-3_3_place_gp
+orfs-%: macros $(KIT)
+	$(ORFS) $*
+
+check-floorplan:
+	NLC_DB=$(RESULTS)/3_place.odb NLC_CONFIG=flow/config.mk \
+		openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(WORK_HOME)
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Placed-layout picture of the README (16 colours keep the file small)
+.PHONY: picture
+picture:
+	NLC_DB=$(RESULTS)/3_place.odb NLC_PNG=$(CURDIR)/build/layout_placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/layout_picture.tcl
+	convert build/layout_placed.png -colors 16 runs/layout_placed.png

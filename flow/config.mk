@@ -1,0 +1,70 @@
+# Diaspore-NLC flow settings for OpenROAD-flow-scripts, by stage
+
+export DESIGN_NAME = diaspore_nlc
+export PLATFORM = sky130hd
+
+export NLC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export NLC_FLOW := $(NLC_ROOT)/flow
+PDK_ROOT ?= /opt/pdk
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# SRAM views
+# The Makefile writes run-time copies of the kit's views into NLC_MACRO_DIR: the
+# Liberty file without the 0.04 ns pin slew limit, the LEF with input antenna areas.
+export SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+export NLC_MACRO_DIR ?= $(WORK_HOME)/macros
+export ADDITIONAL_LEFS = $(NLC_MACRO_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(NLC_MACRO_DIR)/$(SRAM)_slow.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(NLC_MACRO_DIR)/$(SRAM)_slow.lib
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(NLC_MACRO_DIR)/$(SRAM)_fast.lib
+
+# Synthesis
+# Hierarchical synthesis keeps each tile's pipeline registers in its tile, where flat
+# synthesis merges equal registers of different tiles into one flop that then has to
+# reach across the strip. The delay script of ABC_AREA, no stock adder map and -noabc
+# give parallel-prefix adders instead of ripple chains of full-adder cells, for more
+# area and far shorter stages at the slow corner.
+export VERILOG_FILES ?= $(sort $(wildcard $(NLC_ROOT)/rtl/*.sv))
+export SDC_FILE ?= $(NLC_FLOW)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Flops with an enable are kept as a flop and a mux: their scan twins (sedfx*) cost
+# about twice the setup time of sdfxtp at the slow corner.
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# Floorplan
+export NLC_UTILIZATION = 46
+export NLC_ASPECT_RATIO = 3
+export NLC_WEST_BAND = 200
+export NLC_MACRO_GAP = 60
+export NLC_MIDDLE_GAP = 170
+export NLC_MACRO_HALO = 10
+export NLC_CORE_MARGIN = 10
+export PRE_FLOORPLAN_TCL = $(NLC_FLOW)/outline.tcl
+export MACRO_PLACEMENT_TCL = $(NLC_FLOW)/macros.tcl
+export TAPCELL_TCL = $(NLC_FLOW)/tapcell.tcl
+export PDN_TCL = $(NLC_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Scan
+export NLC_SCAN_CHAINS = clk 7 rclk 1
+export POST_FLOORPLAN_TCL = $(NLC_FLOW)/floorplan.tcl
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(NLC_FLOW)/place_start.tcl
+export PRE_IO_PLACEMENT_TCL = $(NLC_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(NLC_FLOW)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(NLC_FLOW)/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(NLC_FLOW)/place_report.tcl
+export PLACE_DENSITY ?= 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,153 @@
+# Strip geometry shared by the floorplan hooks and the floorplan check
+
+proc strip_setting { name } {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    error "strip: setting $name is missing"
+  }
+  return $::env($name)
+}
+
+proc strip_um { block value } {
+  return [expr { double($value) / [$block getDbUnitsPerMicron] }]
+}
+
+proc strip_dbu { block value } {
+  return [expr { int(round($value * [$block getDbUnitsPerMicron])) }]
+}
+
+# Buffer macros form the north row, template macros the south row, each sorted by
+# the index in its instance name.
+proc strip_macros { block } {
+  set north {}
+  set south {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] != "BLOCK" } {
+      continue
+    }
+    set name [$inst getName]
+    if { [regexp {u_buffer_([0-9]+)} $name -> index] } {
+      lappend north [list $index $inst]
+    } elseif { [regexp {u_tile_([0-9]+)} $name -> index] } {
+      lappend south [list $index $inst]
+    } else {
+      error "strip: macro $name is neither a buffer nor a template macro"
+    }
+  }
+  if { [llength $north] == 0 || [llength $south] == 0 } {
+    error "strip: found [llength $north] buffer and [llength $south] template macros"
+  }
+  set rows {}
+  foreach row [list $north $south] {
+    set sorted {}
+    foreach pair [lsort -integer -index 0 $row] {
+      lappend sorted [lindex $pair 1]
+    }
+    lappend rows $sorted
+  }
+  return $rows
+}
+
+proc strip_macro_size { block inst } {
+  set master [$inst getMaster]
+  return [list [strip_um $block [$master getWidth]] [strip_um $block [$master getHeight]]]
+}
+
+# The middle gap of a row: the widest space between neighbouring macros
+proc strip_middle_gap { row } {
+  set widest {}
+  for { set slot 1 } { $slot < [llength $row] } { incr slot } {
+    set left [[[lindex $row [expr { $slot - 1 }]] getBBox] xMax]
+    set right [[[lindex $row $slot] getBBox] xMin]
+    if { $widest == {} || $right - $left > [lindex $widest 1] - [lindex $widest 0] } {
+      set widest [list $left $right]
+    }
+  }
+  return $widest
+}
+
+# Slots per row: both rows have the width of the longer one, split into two halves
+# by the middle gap.
+proc strip_slots { rows } {
+  set slots [expr { max([llength [lindex $rows 0]], [llength [lindex $rows 1]]) }]
+  return [expr { 2 * (($slots + 1) / 2) }]
+}
+
+# Global-route tiles are 6.9 um squares from the die origin.  A macro edge that
+# carries pins sits 0.8 um inside a tile, so the tile that holds the pins is mostly
+# outside the macro.  Edges deeper inside a tile starved the pin tiles of capacity.
+proc strip_tile { } {
+  return {6.9 0.8}
+}
+
+# Width of the macro rows, with a tile per slot for the alignment
+proc strip_row_width { slots macro_width } {
+  set half [expr { $slots / 2 }]
+  lassign [strip_tile] tile inset
+  return [expr { [strip_setting NLC_WEST_BAND] + $slots * ($macro_width + $tile)
+    + 2 * ($half - 1) * [strip_setting NLC_MACRO_GAP] + [strip_setting NLC_MIDDLE_GAP] }]
+}
+
+# Lower-left x of each slot, relative to the core, for a core of the given width at
+# core_x.  Width beyond the macro rows is shared by the west band and the middle gaps.
+# Each west edge, where the port 0 controls are, is moved east onto its tile inset.
+proc strip_slot_x { slots macro_width core_width core_x } {
+  set extra [expr { max(0.0, $core_width - [strip_row_width $slots $macro_width]) }]
+  set half [expr { $slots / 2 }]
+  lassign [strip_tile] tile inset
+  set phase [expr { $tile - $inset }]
+  set positions {}
+  set x [expr { [strip_setting NLC_WEST_BAND] + $extra / 2 }]
+  for { set slot 0 } { $slot < $slots } { incr slot } {
+    if { $slot == $half } {
+      set x [expr { $x + [strip_setting NLC_MIDDLE_GAP] + $extra / 2 }]
+    } elseif { $slot > 0 } {
+      set x [expr { $x + [strip_setting NLC_MACRO_GAP] }]
+    }
+    set x [expr { ceil(($core_x + $x - $phase) / $tile - 1e-9) * $tile + $phase - $core_x }]
+    set x [expr { round($x * 200) / 200.0 }]
+    lappend positions $x
+    set x [expr { $x + $macro_width }]
+  }
+  return $positions
+}
+
+# Core area covered by macros and their halos.  Macros sit flush with the north and
+# south core edges, so a halo only reaches toward the channel and the gaps.
+proc strip_blocked_area { rows slots macro_width macro_height core_width core_x } {
+  set halo [strip_setting NLC_MACRO_HALO]
+  set area 0.0
+  set slot 0
+  foreach x [strip_slot_x $slots $macro_width $core_width $core_x] {
+    set left [expr { max(0.0, $x - $halo) }]
+    set right [expr { min($core_width, $x + $macro_width + $halo) }]
+    foreach row $rows {
+      if { $slot < [llength $row] } {
+        set area [expr { $area + ($right - $left) * ($macro_height + $halo) }]
+      }
+    }
+    incr slot
+  }
+  return $area
+}
+
+# Placeable area of a floorplanned block: the core less each macro and its halo
+proc strip_placeable_area { block } {
+  set core [$block getCoreArea]
+  set area [expr { double([$core dx]) * [$core dy] }]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] != "BLOCK" } {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if { $halo == "NULL" } {
+      error "strip: macro [$inst getName] has no halo"
+    }
+    set left [expr { max([$core xMin], [$box xMin] - [$halo xMin]) }]
+    set right [expr { min([$core xMax], [$box xMax] + [$halo xMax]) }]
+    set bottom [expr { max([$core yMin], [$box yMin] - [$halo yMin]) }]
+    set top [expr { min([$core yMax], [$box yMax] + [$halo yMax]) }]
+    set area [expr { $area - double($right - $left) * ($top - $bottom) }]
+  }
+  return [expr { $area / pow([$block getDbUnitsPerMicron], 2) }]
+}

@@ -1,0 +1,87 @@
+Diaspore-NLC
+============
+
+Diaspore-NLC is the range-profile nonlinearity compensator of a PMCW automotive
+radar SoC. It takes 1,024-bin complex range profiles from the correlator, finds
+the strongest reflectors of each profile, predicts the third-order ghosts that
+two-bit sampling leaves of them, and subtracts those ghosts before the profile
+goes to the Doppler processor. It is one flat block in sky130hd with eight
+512x32 SRAMs, for 75 MHz at the slow corner with the Grade 1 aging derates.
+
+![Placed layout](runs/layout_placed.png)
+
+The picture is the placed database of run `place-2` (commit in the table
+below): buffer macros along the north edge, template macros along the south
+edge, the logic in the channel, the gaps and the west band.
+
+Status
+------
+
+The design is **not signed off**. RTL, testbench, constraints and the flow up
+to detailed placement exist at full size. Clock tree, routing, GDS and the
+complete `signoff` run are open.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | 75 MHz (13.333 ns) at ss_100C_1v60, derate 1.134 | FIGURES_SETUP | place-2 |
+| Hold | met at ff_n40C_1v95 | FIGURES_HOLD | place-2 |
+| Cells | about 38,000 planned, corrected to 84,000 | FIGURES_CELLS | synth-lanes, place-2 |
+| SRAMs | eight 512x32 | 8 (`LANES` = 8) | place-2 |
+| Starting utilization | 46% | FIGURES_UTIL | place-2 |
+| Latency, first bin in to first bin out | at most 1,400 cycles | 1,331 | bench workload |
+| Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | signoff mutants |
+| Coverage | 90% of lines and branches | 100%, 100% | signoff coverage |
+| Skew within `clk`, insertion delay | 0.7 ns, 3.5 ns | not measured (no clock tree yet) | |
+| Static IR drop | 3% per rail | not measured | |
+| Trunk layers | met3/met4 under the trunk rule | not measured | |
+
+Figures of the `place-*` runs are placement estimates (no clock tree, no
+extracted parasitics), and every SRAM timing figure rests on the typical-only
+SRAM view, so it is an estimate. Runs and their records are in `runs/`.
+
+Work items: the trial netlist through placement is closed by this state. The
+first full pass (clock tree, routing, GDS, a complete `signoff` run, RTL
+freeze) is open. The second review of the plan is answered in
+`doc/design_review.rst` (cases S1 to S5).
+
+Building and testing
+--------------------
+
+The test command is
+
+    make ci
+
+It runs the reference model's self-check, `signoff run` with
+`--only lock,design,bench,mutants,coverage`, the flow through detailed
+placement, `signoff run --early` on the placed database, and the floorplan
+and scan check. `.ci/run` installs what it needs and calls it.
+
+Stages can be run one by one: `make synth`, `make floorplan`, `make place`,
+`make check-floorplan`. Each saves its database under `build/flow` and starts
+from the stage before it. `build/` should be a link to a folder outside the
+checkout (for example under `/var/cache`).
+
+Tools
+-----
+
+The project needs these installed tools: `signoff` (the project's sign-off
+command; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in
+`$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), Verilator 5, Icarus
+Verilog, KLayout, Python 3, and the sky130A PDK with `sky130_fd_sc_hd` and
+`sky130_sram_macros` in `$PDK_ROOT`.
+
+Repository
+----------
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, integration notes, design review table |
+| `rtl/` | SystemVerilog, one module per file, top `diaspore_nlc` |
+| `model/` | bit-exact reference model and its self-check |
+| `tb/` | self-checking top-level testbench |
+| `tests/cases/` | generated test inputs and expectations, with their generator |
+| `flow/` | ORFS settings, the team's Tcl hooks and the SDC by mode |
+| `scripts/` | qualification script and floorplan check |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | table of runs and the records of runs that decided something |
