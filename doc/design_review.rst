@@ -11,8 +11,9 @@ plan. A later change of the architecture gets the same review.
 
 Severity is serious where the block would give wrong output or lose data
 without notice, and moderate where a limit or a budget would be missed. A
-status of "passes" means that the run named exists and passes. "Planned"
-means that the run or flow stage is still to be written or run.
+status of "passes" means that the run named exists and passes on commit
+9d1d375 (bench runs by ``signoff run --only bench``). "Planned" means that the
+run or flow stage is still to be run.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +36,8 @@ means that the run or flow stage is still to be written or run.
        1,023 at an odd first offset, reads one slot ahead, and reads the next
        profile's first words in the last slots from the shadow position
        (specification, "Lanes and template reads").
-     - bench run schedule, bench run workload (``profile_cycles`` of 1,024)
-     - planned
+     - bench runs lanes and workload (``profile_cycles`` of 1,024)
+     - passes
    * - R2
      - After a profile with 8 targets, lane 7 is clock-gated for a profile
        with 7, and its held product c7 x T(323) is subtracted from all 1,024
@@ -46,8 +47,8 @@ means that the run or flow stage is still to be written or run.
        start, and a lane's gate closes only after that load and after the
        previous profile's last step has left (specification, "Lanes and
        template reads").
-     - bench run schedule (8, 7 and 0 targets, then a disabled profile)
-     - planned
+     - bench run lanes (8, 7, 6, 5 and 0 targets, then a disabled profile)
+     - passes
    * - R3
      - A ``clk`` reset at bin 500 restarts the bin counter inside the
        profile, so the tail of one profile and the head of the next form one
@@ -56,8 +57,8 @@ means that the run or flow stage is still to be written or run.
      - ``in_last`` frames the profile. An early one drops it, a missing one
        closes it at bin 1,023 and discards input through the next
        ``in_last``, and both set a sticky bit (specification, "Framing").
-     - bench run framing, bench run reset_clk
-     - planned
+     - bench runs framing and reset_clk
+     - passes
    * - R4
      - ``rst_n`` falling 1.5 ns before an edge clears the skid buffer while
        ``in_ready`` still reads 1 at the pin, so the correlator counts a bin
@@ -67,8 +68,8 @@ means that the run or flow stage is still to be written or run.
      - Each reset is asserted and released at edges of its own clock through
        its synchronizer (bypassed in test mode), and the handshake outputs
        are cleared one edge earlier (specification, "Resets").
-     - bench runs reset_clk, reset_rclk and reset_both
-     - planned
+     - bench runs reset_clk, reset_reg and reset_min
+     - passes
    * - R5
      - At 6 lanes the 46% outline is narrower than the 3.22 mm north row.
        At 10 lanes the south row alone is 3.7 to 3.9 mm, and 38,000 cells fill
@@ -77,8 +78,9 @@ means that the run or flow stage is still to be written or run.
      - The outline is the larger of the macro-row outline and the 46%
        outline, and ``LANES`` is 6 or 8 (specification, "Sizes" and
        "Floorplan").
-     - floorplan check (both outlines and the starting utilization)
-     - planned
+     - floorplan check (both outlines and the starting utilization, run
+       place-3: 46.1%)
+     - passes
    * - R6
      - With ``mag[1023]`` = 4.0e8, ``mag[0]`` = 3.0e8 and their other
        neighbours at 2e6, a linear test finds two maxima, and one reflector takes two
@@ -86,9 +88,9 @@ means that the run or flow stage is still to be written or run.
      - moderate
      - The peak test is circular, and bins 0 and 1,023 are tested against
        each other after the last bin (specification, "Peaks").
-     - bench run detect (peaks across bins 1,023 and 0 and across 511 and
+     - bench run lanes (peaks across bins 1,023 and 0 and across 511 and
        512)
-     - planned
+     - passes
    * - R7
      - A channel-0 profile at threshold 2^20 is followed by a channel-1
        profile at 2^28, and bin 1,022 of the first, a target at 2^24, is
@@ -96,9 +98,9 @@ means that the run or flow stage is still to be written or run.
      - moderate
      - The threshold travels with the bins through the magnitude pipeline
        (specification, "Detector").
-     - bench run detect (very different thresholds, targets in the last
+     - bench run framing (very different thresholds, targets in the last
        three bins)
-     - planned
+     - passes
    * - R8
      - With the output start following the CORDIC, a profile with two
        targets starts its output at about cycle 1,079 and the next, with
@@ -106,8 +108,8 @@ means that the run or flow stage is still to be written or run.
      - moderate
      - Each output profile starts a fixed ``START_DELAY`` after its last bin,
        as if every entry were full (specification, "Sequencer and output").
-     - bench run schedule (8, 2, 0 and 8 targets), bench run workload
-     - planned
+     - bench runs lanes (8, 2, 0 and 8 targets) and workload
+     - passes
    * - R9
      - A ``clk`` reset between the two synchronizer edges of a read's
        acknowledge clears the read-data hold register, and a read of a gain
@@ -116,8 +118,9 @@ means that the run or flow stage is still to be written or run.
      - The hold register and the ``clk``-side address and write data take no
        reset, and only the request and acknowledge levels do (specification,
        "Resets").
-     - bench run reset_clk (a reset in each cycle of a read and a write)
-     - planned
+     - bench run reset_cross (a ``clk`` reset in each of 36 cycles of a read
+       and of a write)
+     - passes
    * - R10
      - Two chained CORDIC iterations take 10.7 to 14.5 ns against about
        10.3 ns, and the budget had counted 0.5 ns for clock-to-output and
@@ -128,7 +131,7 @@ means that the run or flow stage is still to be written or run.
        (specification, "Timing budget").
      - placed timing at the slow corner with every derate, bench run
        workload (``latency_cycles``)
-     - planned
+     - latency passes (1,331); placed slack -0.129 ns (run place-3), open
    * - R11
      - A 30 um gap less its halos leaves rows under 14 um that get no tap,
        so the port-1 tie cells can't be placed, and the gap must also carry
@@ -138,7 +141,7 @@ means that the run or flow stage is still to be written or run.
        (specification, "Floorplan").
      - global route (no overflow in the gaps), tap check of the placed
        design
-     - planned
+     - taps pass (``signoff --early``, run place-3); global route planned
    * - R12
      - The output gap, about 170 by 417 um, would hold the output FIFO and
        the final sum at 62 to 72% at the start and about 80% after the clock
@@ -157,7 +160,7 @@ means that the run or flow stage is still to be written or run.
      - met4 stripes run wherever there are rows (specification, "Power
        grid").
      - check_power_grid on both nets in CI, IR-drop check
-     - planned
+     - grid passes (floorplan check, run place-3); IR drop planned
    * - S1
      - With bin 1,023 of P0 unread, P1 complete and P2 written up to bin
        1,022, the block takes one more bin and the output stalls for 400
@@ -167,8 +170,8 @@ means that the run or flow stage is still to be written or run.
      - The snapshot copy waits until the lanes have taken the previous
        shadow set, and the detector holds its list and takes no bins
        meanwhile (specification, "Detector").
-     - bench run backpressure
-     - planned
+     - bench run stall
+     - passes
    * - S2
      - An asserted reset reaches template macro inputs through clear-to-Q
        paths that static timing does not check, and can change a word that
@@ -176,9 +179,9 @@ means that the run or flow stage is still to be written or run.
      - serious
      - Every reset is synchronous through the D inputs, and clock gates are
        open during reset (specification, "Resets").
-     - bench runs reset_clk and reset_both (templates unchanged after resets
-       in compensated traffic), sign-off STA of the reset paths
-     - planned
+     - bench run reset_clk (templates unchanged after resets in
+       compensated traffic), sign-off STA of the reset paths
+     - bench passes; reset paths timed in place-3, sign-off STA planned
    * - S3
      - After a ``clk`` reset in mid-output the cut profile has no
        ``out_last``, and the receiver joins it to the next profile.
@@ -186,7 +189,7 @@ means that the run or flow stage is still to be written or run.
      - ``out_first`` marks bin 0, and a receiver discards an unfinished
        profile when ``out_first`` arrives (specification, "Framing").
      - bench run reset_clk
-     - planned
+     - passes
    * - S4
      - The peak rule said nothing of equal neighbours, so a flat top (I =
        100, 5000, 5000, 100) gave two targets or none.
@@ -194,8 +197,8 @@ means that the run or flow stage is still to be written or run.
      - mag[k] > mag[k-1] and mag[k] >= mag[k+1], taken circularly, with
        equal magnitudes ordered by position (specification, "Peaks" and
        "Target list").
-     - bench run detect
-     - planned
+     - bench run lanes
+     - passes
    * - S5
      - After an input gap of about 300 cycles, the output stalls for 400
        cycles before P0's last step. A lane then starts P1 with a first
@@ -204,24 +207,21 @@ means that the run or flow stage is still to be written or run.
      - A first word read before the snapshot that loaded the shadow
        position is read again before the profile starts (specification,
        "Lanes and template reads").
-     - bench run backpressure
-     - planned
+     - bench run stall
+     - passes
 
-Open point
-----------
+Register port and a minimum-length ``clk`` reset
+-------------------------------------------------
 
 Working the register port through a ``clk`` reset of the minimum length of
-four cycles shows one case that the fixes above do not close. If the reset
-takes effect just after the ``clk`` side has raised the acknowledge of a read,
-the access is carried out again five to eight ``clk`` cycles later (67 to
-107 ns), while the request is still raised. The ``rclk`` side captures the hold register up to
-three ``rclk`` edges (about 120 ns) after the acknowledge rose, so the repeat
-can reload the hold register inside that capture window and return a mix of
-bits. The repeat can also raise an acknowledge that the ``rclk`` side takes
-for the next request. Two fixes would close it. The ``clk`` side could keep
-its acknowledge level through a reset while the synchronized request is high,
-so that no access is repeated, or the minimum length of ``rst_n`` could grow
-to eight ``clk`` cycles, which puts the repeat after the last possible
-capture. Until one is chosen the case stays open, and bench runs reset_clk
-and reset_both must include a ``clk`` reset of the minimum length in each
-cycle of a read.
+four cycles showed one more case. If the reset takes effect just after the
+``clk`` side has raised the acknowledge of a read, the access could be carried
+out again while the ``rclk`` side is still capturing the hold register, and the
+read could return a mix of bits. The ``clk`` side now keeps a flag without
+reset that marks the current request as carried out, and clears it only when
+the synchronized request falls. After the reset the acknowledge is raised
+again without a second access, so the hold register stays still. The ``rclk``
+side also waits four edges after each access before it takes a new request,
+so an acknowledge that the reset dropped and raised again is never taken for
+the next request. Bench run reset_cross puts a ``clk`` reset of the minimum
+length in each cycle of a read and of a write, and passes.

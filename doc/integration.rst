@@ -146,8 +146,7 @@ LEF abstract                             to be produced by the flow
 Liberty at ss_100C_1v60 and ff_n40C_1v95 to be produced by the flow
 Final netlist with scan                  to be produced by the flow
 SPEF                                     to be produced by the flow
-SDC                                      function mode in ``flow/constraints/``, shift mode to
-                                         be written
+SDC                                      ``flow/constraints/func.sdc`` and ``shift.sdc``
 Qualification script                     in ``scripts/``
 Trunk layer report                       to be produced by the flow
 ======================================== ========================================================

@@ -754,15 +754,22 @@ rule of ``out_first``. Its runs are:
 Run             Contents
 =============== ===========================================================================
 workload        back-to-back compensated profiles, then the four-channel traffic
-schedule        lane positions, target counts and disabled profiles against the read schedule
-detect          peak rule, circular peaks, ties and thresholds per channel
-framing         early, late and missing ``in_last``
-backpressure    output stalls of one cycle, many cycles and longer than a profile
-regs            every register, sticky bits, template and gain loads and dropped writes
-saturation      full-scale bins and coefficients
-reset_clk       ``rst_n`` alone, in mid-traffic and in each cycle of a register transfer
-reset_rclk      ``rrst_n`` alone, in mid-traffic and in each cycle of a register transfer
-reset_both      both resets at their minimum length, from a random start state
+lanes           lane positions near bins 0 and 1,023, target counts, disabled profiles,
+                circular peaks and flat tops
+arith           full-scale and saturating bins, ties of magnitude, every reachable gain entry
+framing         early, late and missing ``in_last``, thresholds per channel, mid-profile
+                changes of ``in_chan``, ENABLE and thresholds
+stall           output stalls of one cycle, many cycles and longer than a profile, and the
+                stall cases of the second review
+registers       every register, sticky bits, template and gain loads and dropped writes
+reset_clk       ``rst_n`` alone at several offsets in mid-traffic and during template
+                writes, and an access in the first cycle after it
+reset_reg       ``rrst_n`` alone in mid-traffic and in each ``rclk`` cycle of an access
+reset_cross     ``rst_n`` in each ``clk`` cycle of a read and of a write, ``rrst_n`` in each
+                ``rclk`` cycle, and both together
+reset_min       both resets at their minimum length from a random start state, alone,
+                together and overlapping, and in test mode
+random (two)    random channels, gaps, stalls, ENABLE changes and framing errors
 =============== ===========================================================================
 
 The workload run prints two figures that sign-off holds to their limits:
