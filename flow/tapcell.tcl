@@ -5,9 +5,11 @@ set block [ord::get_db_block]
 set halo [strip_setting NLC_MACRO_HALO]
 
 # Taps
-# Cutting the rows at the halos leaves no row under a macro's keep-out.
+# Cutting the rows at the halos leaves no row under a macro's keep-out.  Rows left
+# narrower than 14 um (beside a macro that the tile alignment moved off the core edge)
+# get no tap, so they are removed instead of holding cells that no tap reaches.
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
 # Macro tie cells
 # Each tie cell that drives a macro pin is fixed on the free site nearest that pin,

@@ -1,9 +1,12 @@
 place-3: placement of the committed RTL
 =======================================
 
-This run is the reference for the README. It took the RTL of 6fffa67 with the
-flow of 9d1d375 from synthesis to detailed placement on 8 threads (50
-minutes, 19 of them in global placement).
+This run took the RTL of 6fffa67 from synthesis to detailed placement on 8
+threads (50 minutes, 19 of them in global placement), with the flow scripts
+as they stood before the macro alignment to the 6.9 um track pattern. Those
+scripts were replaced by the aligned ones before 9d1d375 and were never
+committed, so this run can't be repeated from the repository; run place-5 is
+the reference now.
 
 ::
 
