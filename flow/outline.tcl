@@ -36,6 +36,22 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + [strip_um $block [$master getWidth]] * [strip_um $block [$master getHeight]] }]
 }
 
+# A site-aligned width near the given one at which the east macros, flush with the
+# east core edge, have their west edges on the tile inset
+proc strip_east_width { width core_x macro_width site } {
+  lassign [strip_tile] tile inset
+  set best {}
+  for { set step 0 } { $step < 16 } { incr step } {
+    set candidate [expr { (ceil($width / $site - 1e-6) + $step) * $site }]
+    set miss [expr { fmod($core_x + $candidate - $macro_width - ($tile - $inset) + 100 * $tile, $tile) }]
+    set miss [expr { min($miss, $tile - $miss) }]
+    if { $best == {} || $miss < [lindex $best 0] - 1e-6 } {
+      set best [list $miss $candidate]
+    }
+  }
+  return [lindex $best 1]
+}
+
 proc strip_utilization { width height } {
   upvar rows rows slots slots macro_width macro_width macro_height macro_height
   upvar cell_area cell_area core_x core_x
@@ -91,7 +107,7 @@ for { set rows_up -4 } { $rows_up <= 4 } { incr rows_up } {
       }
     }
   }
-  set core_width [expr { ceil(max($core_width, $row_outline) / $site - 1e-6) * $site }]
+  set core_width [strip_east_width [expr { max($core_width, $row_outline) }] $core_x $macro_width $site]
   set miss [expr { abs([strip_utilization $core_width $height] - $target) }]
   set skewed [expr { abs($core_width / $height / $aspect - 1) > 0.01 }]
   for { set margin_rows $first_margin } { $margin_rows < $first_margin + 5 } { incr margin_rows } {

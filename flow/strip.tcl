@@ -89,26 +89,34 @@ proc strip_row_width { slots macro_width } {
 
 # Lower-left x of each slot, relative to the core, for a core of the given width at
 # core_x.  Width beyond the macro rows is shared by the west band and the middle gaps.
-# Each west edge, where the port 0 controls are, is moved east onto its tile inset.
+# The west half is laid out from the west band and the east half from the east core
+# edge, each west edge (where the port 0 controls are) moved onto its tile inset, so
+# the middle gap takes what the alignment leaves.  An edge within 0.5 um of its
+# inset stays, so that the east macros can sit flush with the core edge.
 proc strip_slot_x { slots macro_width core_width core_x } {
   set extra [expr { max(0.0, $core_width - [strip_row_width $slots $macro_width]) }]
   set half [expr { $slots / 2 }]
+  set gap [strip_setting NLC_MACRO_GAP]
   lassign [strip_tile] tile inset
   set phase [expr { $tile - $inset }]
-  set positions {}
+  set west {}
   set x [expr { [strip_setting NLC_WEST_BAND] + $extra / 2 }]
-  for { set slot 0 } { $slot < $slots } { incr slot } {
-    if { $slot == $half } {
-      set x [expr { $x + [strip_setting NLC_MIDDLE_GAP] + $extra / 2 }]
-    } elseif { $slot > 0 } {
-      set x [expr { $x + [strip_setting NLC_MACRO_GAP] }]
-    }
+  for { set slot 0 } { $slot < $half } { incr slot } {
     set x [expr { ceil(($core_x + $x - $phase) / $tile - 1e-9) * $tile + $phase - $core_x }]
-    set x [expr { round($x * 200) / 200.0 }]
-    lappend positions $x
-    set x [expr { $x + $macro_width }]
+    lappend west [expr { round($x * 200) / 200.0 }]
+    set x [expr { $x + $macro_width + $gap }]
   }
-  return $positions
+  set east {}
+  set x [expr { $core_width - $macro_width }]
+  for { set slot $half } { $slot < $slots } { incr slot } {
+    set aligned [expr { floor(($core_x + $x - $phase) / $tile + 1e-9) * $tile + $phase - $core_x }]
+    if { $x - $aligned < $tile - 0.5 } {
+      set x $aligned
+    }
+    set east [linsert $east 0 [expr { round($x * 200) / 200.0 }]]
+    set x [expr { $x - $gap - $macro_width }]
+  }
+  return [concat $west $east]
 }
 
 # Core area covered by macros and their halos.  Macros sit flush with the north and
