@@ -12,7 +12,7 @@ plan. A later change of the architecture gets the same review.
 Severity is serious where the block would give wrong output or lose data
 without notice, and moderate where a limit or a budget would be missed. A
 status of "passes" means that the run named exists and passes on commit
-that adds ``runs/place-5.rst`` (bench runs by ``signoff run --only bench``). "Planned" means that the
+that adds ``runs/place-6.rst`` (bench runs by ``signoff run --only bench``). "Planned" means that the
 run or flow stage is still to be run.
 
 .. list-table::
@@ -79,7 +79,7 @@ run or flow stage is still to be run.
        outline, and ``LANES`` is 6 or 8 (specification, "Sizes" and
        "Floorplan").
      - floorplan check (both outlines and the starting utilization, run
-       place-5: 45.6% against 46%)
+       place-6: 45.2% against 46%)
      - passes
    * - R6
      - With ``mag[1023]`` = 4.0e8, ``mag[0]`` = 3.0e8 and their other
@@ -131,7 +131,7 @@ run or flow stage is still to be run.
        (specification, "Timing budget").
      - placed timing at the slow corner with every derate, bench run
        workload (``latency_cycles``)
-     - latency passes (1,331); placed slack -0.313 ns (run place-5), open
+     - latency passes (1,331); placed slack +0.641 ns (run place-6); sign-off timing planned
    * - R11
      - A 30 um gap less its halos leaves rows under 14 um that get no tap,
        so the port-1 tie cells can't be placed, and the gap must also carry
@@ -141,7 +141,7 @@ run or flow stage is still to be run.
        (specification, "Floorplan").
      - global route (no overflow in the gaps), tap check of the placed
        design
-     - taps pass (``signoff --early``, run place-5); global route planned
+     - taps pass (``signoff --early``, run place-6); global route planned
    * - R12
      - The output gap, about 170 by 417 um, would hold the output FIFO and
        the final sum at 62 to 72% at the start and about 80% after the clock
@@ -160,7 +160,7 @@ run or flow stage is still to be run.
      - met4 stripes run wherever there are rows (specification, "Power
        grid").
      - check_power_grid on both nets in CI, IR-drop check
-     - grid passes (floorplan check, run place-5); IR drop planned
+     - grid passes (floorplan check, run place-6); IR drop planned
    * - S1
      - With bin 1,023 of P0 unread, P1 complete and P2 written up to bin
        1,022, the block takes one more bin and the output stalls for 400
@@ -181,7 +181,7 @@ run or flow stage is still to be run.
        open during reset (specification, "Resets").
      - bench run reset_clk (templates unchanged after resets in
        compensated traffic), sign-off STA of the reset paths
-     - bench passes; reset paths timed in place-5, sign-off STA planned
+     - bench passes; reset paths timed in place-6, sign-off STA planned
    * - S3
      - After a ``clk`` reset in mid-output the cut profile has no
        ``out_last``, and the receiver joins it to the next profile.

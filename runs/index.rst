@@ -17,12 +17,13 @@ place-2         before     detailed placement   not read  not read  not read  no
                 6fffa67
 place-3         6fffa67    detailed placement   -0.129    -0.16     +0.068    not routed n/a   0.58 mm2 cells, 46.1% at start
 place-4         9d1d375    detailed placement   -0.833    -1.08     +0.039    not routed n/a   early run fails on taps
-place-5         this       detailed placement   -0.313    -0.58     +0.036    not routed n/a   0.59 mm2 cells, 45.6% at start
+place-5         97abb83    detailed placement   -0.313    -0.58     +0.036    not routed n/a   0.59 mm2 cells, 45.6% at start
+place-6         this       detailed placement   +0.641    0.00      +0.030    not routed n/a   0.57 mm2 cells, 45.2% at start
                 commit
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
-(which also covers place-4). The run
+(which also covers place-4) and ``place-6.rst``. The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures

@@ -10,8 +10,8 @@ goes to the Doppler processor. It is one flat block in sky130hd with eight
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture is the placed database of run `place-5` (the commit that adds
-`runs/place-5.rst`, drawn by `make picture`): buffer macros along the north edge, template macros along the south
+The picture is the placed database of run `place-6` (the commit that adds
+`runs/place-6.rst`, drawn by `make picture`): buffer macros along the north edge, template macros along the south
 edge, the logic in the channel, the gaps and the west band.
 
 Status
@@ -23,11 +23,11 @@ complete `signoff` run are open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 at sign-off; at least -0.67 ns placed | -0.313 ns placed (TNS -0.58 ns) | place-5 |
-| Hold, ff_n40C_1v95 | slack at least 0 | +0.036 ns placed | place-5 |
+| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 at sign-off; at least -0.67 ns placed | +0.641 ns placed | place-6 |
+| Hold, ff_n40C_1v95 | slack at least 0 | +0.030 ns placed | place-6 |
 | Cells | about 38,000 planned, corrected to 84,000 | 83,868 after synthesis | synth-lanes |
-| SRAMs | eight 512x32 | 8 (`LANES` = 8) | place-5 |
-| Starting utilization | 46% | 45.6% (core 3250.4 x 1093.4 um) | place-5 |
+| SRAMs | eight 512x32 | 8 (`LANES` = 8) | place-6 |
+| Starting utilization | 46% | 45.2% (core 3252.7 x 1093.4 um) | place-6 |
 | Latency, first bin in to first bin out | at most 1,400 cycles | 1,331 | bench workload |
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | signoff mutants |
@@ -36,7 +36,7 @@ complete `signoff` run are open.
 | Static IR drop | 3% per rail | not measured | |
 | Trunk layers | met3/met4 under the trunk rule | not measured | |
 
-All figures are from the commit that adds `runs/place-5.rst` (RTL of 6fffa67). Figures of the `place-*` runs are placement estimates (no clock tree, no
+All figures are from the commit that adds `runs/place-6.rst` (RTL of 6fffa67). Figures of the `place-*` runs are placement estimates (no clock tree, no
 extracted parasitics), and every SRAM timing figure rests on the typical-only
 SRAM view, so it is an estimate. Runs and their records are in `runs/`.
 
@@ -46,11 +46,13 @@ cases of the second plan review (`doc/design_review.rst`, S1 to S5). Open: the
 first full pass (clock tree, routing, GDS, a complete `signoff` run, the scan
 shift and four-state reset simulations, RTL freeze), and these known items:
 
-- The worst placed path (-0.313 ns) runs from `in_last` and `in_valid`
-  through the input stage into the sequencer's BUSY counter; BUSY should
-  count from the registered handshake (`runs/place-3.rst`, `runs/place-5.rst`).
-- The starting utilization is 45.6% against 46%, since the macro rows,
-  aligned to their pins' track pattern, set a slightly wider outline.
+- The path from `in_valid` through the input stage into the sequencer's
+  BUSY counter is the worst of `clk` (+0.641 ns placed, -0.313 ns in
+  place-5); BUSY should count from the registered handshake.
+- The starting utilization is 45.2% against 46%, since the core height is
+  taken in whole rows that put the macro rows on their pins' track pattern.
+- A global-route trial left an overflow of 1,923 at the north gap's bus
+  (`runs/place-6.rst`).
 - Global placement stopped its routability mode short of its target
   (GPL-0089), so congestion is unknown until global routing.
 - The locked limits plan 76,000 cells, the requirements about 38,000; the
