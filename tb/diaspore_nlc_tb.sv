@@ -764,6 +764,7 @@ module diaspore_nlc_tb;
 
   bit reg_busy = 1'b0;
   bit reg_hold_in_reset = 1'b0;
+  bit reg_fast_release = 1'b0;
   int reg_accesses = 0;
   int reg_completed = 0;
 
@@ -866,9 +867,13 @@ module diaspore_nlc_tb;
       pending_address = call_address;
       pending_data = call_data;
 
+      // A fast requester looks at reg_ack half a cycle after each edge and lowers the request there
       waited = 0;
       forever begin
-        @(posedge rclk);
+        if (reg_fast_release)
+          @(negedge rclk);
+        else
+          @(posedge rclk);
         if (!rrst_n && !reg_hold_in_reset)
           break;
         if (reg_ack && rrst_n) begin
@@ -884,7 +889,8 @@ module diaspore_nlc_tb;
       end
 
       // Only the request is held after reg_ack, so the rest is scrambled
-      @(negedge rclk);
+      if (!reg_fast_release)
+        @(negedge rclk);
       reg_req = 1'b0;
       reg_we = random_word() % 2 == 1;
       reg_addr = 16'(random_word());
@@ -1877,6 +1883,27 @@ module diaspore_nlc_tb;
         fail($sformatf("THRESH2 holds %h after an rclk reset %0d cycles into its write", data, d));
       reg_write(ADDR_THRESH + 16'd2, '0);
     end
+
+    // clk reset in each cycle of a write, fast requester
+    // The reset can drop the acknowledge and raise it again after the port has finished. With
+    // reg_req already low by then, reg_ack must not rise a second time.
+    reg_fast_release = 1'b1;
+    for (int d = 0; d < 12; d++) begin
+      fork
+        begin
+          reg_access(1'b1, ADDR_THRESH + 16'd1, 32'h0F1E_2D3C ^ 32'(d), data, done);
+          if (!done)
+            fail($sformatf("a write with a clk reset %0d cycles in did not complete", d));
+        end
+        begin
+          while (!reg_req)
+            @(posedge clk);
+          wait_cycles(d);
+          clk_reset(clk_offset(d), 4);
+        end
+      join
+    end
+    reg_fast_release = 1'b0;
 
     // both resets together in a transfer
     for (int d = 0; d < 12; d += 2) begin

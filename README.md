@@ -32,7 +32,7 @@ design and the complete `signoff` run have not finished.
 | Starting utilization | 46% | 45.2% (core 3252.66 x 1093.44 um) | place-7 |
 | Latency, first bin in to first bin out | at most 1,400 cycles | 1,331 | bench workload |
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants, bench of this commit |
 | Coverage | 90% of lines and branches | 100%, 100% | signoff coverage |
 | Skew within `clk` | 0.7 ns | 0.617 ns (placement parasitics) | cts-1 |
 | Insertion delay of `clk` | 3.5 ns | 3.262 ns (placement parasitics) | cts-1 |
@@ -78,6 +78,12 @@ checkout. Known items:
   error against floating point; the model and the RTL agree bit for bit.
 - The Liberty views carry no derates (OpenROAD's timing model leaves them
   out), so the chip applies them to the block's arcs (doc/integration.rst).
+- Two control mutants survive (signoff numbers 92 and 100: `start` inverted
+  where `u_seq` takes `profile_chan` and `profile_enabled`). The output stage
+  reads both only when a profile's first result arrives, nine cycles after its
+  start, and no snapshot can reload the shadow set sooner, so the mutants give
+  the same outputs in every run of the bench. A probe build showed the values
+  differ only between those reads; signoff's own proof of them gave up.
 - The four-state reset bench runs in Icarus, which takes an unknown `if`
   condition as false, so a pass is necessary but not sufficient; a `rst_n`
   one cycle short of its minimum also passes there.
