@@ -108,3 +108,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(NLC_FLOW)/detail_route_start.tcl
+
+# Timing ECO
+# Setup and hold are read again with parasitics extracted from the routed wires, and
+# any miss is repaired on the routed database before the filler cells go in.
+export PRE_FILLCELL_TCL = $(NLC_FLOW)/eco.tcl

@@ -1,0 +1,127 @@
+# Timing ECO on the routed database
+# Setup and hold are read with parasitics extracted from the routed wires at both
+# corners. Where either misses, the resizer repairs them, only new and resized cells
+# are legalized, the nets on those cells lose their wires and are routed again, and
+# antennas are repaired as after detailed routing.
+set block [ord::get_db_block]
+set eco_dir $::env(RESULTS_DIR)/eco
+file mkdir $eco_dir
+
+# Parasitics
+# Each corner is extracted in a session of its own, both at once.
+set routed $::env(RESULTS_DIR)/5_2_route.odb
+set extract {}
+foreach corner {slow fast} {
+  append extract "NLC_DB=$routed NLC_CORNER=$corner NLC_SPEF=$eco_dir/$corner.spef\
+    openroad -no_init -exit -threads 4 $::env(NLC_FLOW)/eco_extract.tcl > $eco_dir/extract_$corner.log 2>&1 &\
+    pid_$corner=\$!; "
+}
+append extract {wait $pid_slow && wait $pid_fast}
+exec sh -c $extract
+foreach corner {slow fast} {
+  if { ![file exists $eco_dir/$corner.spef] || [file size $eco_dir/$corner.spef] == 0 } {
+    error "extraction at the $corner corner wrote no parasitics ($eco_dir/extract_$corner.log)"
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(NLC_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $eco_dir/slow.spef
+read_spef -corner fast $eco_dir/fast.spef
+
+set ::env(NLC_STAGE) 5_2_routed
+source $::env(NLC_FLOW)/route_report.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical_before.rpt
+
+# Repair
+set setup [worst_slack -corner slow -max]
+set hold [worst_slack -corner fast -min]
+if { $setup >= 0 && $hold >= 0 } {
+  puts "Timing ECO: none needed (setup $setup ns, hold $hold ns)"
+} else {
+  # Cells before the repair
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        lappend nets [$net getName]
+      }
+    }
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+
+  source $::env(NLC_FLOW)/route_start.tcl
+  global_route -start_incremental
+  repair_timing_helper
+
+  # Legalize only new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [info exists before($name)] && [lindex $before($name) 0] == [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets to route again
+  set changed {}
+  set current {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lappend current $name
+    if { [info exists before($name)] && [lindex $before($name) 0] == [[$inst getMaster] getName] \
+      && [lindex $before($name) 1] == [$inst getLocation] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach name [array names before] {
+    if { [$block findInst $name] == "NULL" } {
+      foreach net_name [lindex $before($name) 2] {
+        dict set changed $net_name 1
+      }
+    }
+  }
+  set rerouted 0
+  foreach net_name [dict keys $changed] {
+    set net [$block findNet $net_name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "Timing ECO: [expr { [llength $current] - [array size before] }] cells added in net,\
+    $rerouted nets to route again"
+
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $eco_dir/maze.log \
+    -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+
+  # Antennas
+  set round 0
+  while { [check_antennas] && $round < 5 } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  if { ![design_is_routed] } {
+    error "the timing ECO left unrouted nets"
+  }
+  orfs_write_db $eco_dir/5_2_eco.odb
+}
