@@ -24,8 +24,9 @@ place-7         70b5524    detailed placement   +0.730    0.00      +0.028    10
                                                                           trial
 cts-1           ce97f5a    clock tree           +0.144    0.00      +0.051    n/a        n/a   insertion 3.262 ns, skew 0.617 ns
                                                                                                (estimates)
-route-1         1686aa0    global routing       -0.245    -1.04     +0.051    206        n/a   811 antenna violations on the
-                                                                                               global routes
+route-1         1686aa0    detailed routing,    -0.245    -1.04     +0.051    206        n/a   811 antenna violations on the
+                           stopped in round 7                                                  global routes; about 14,000
+                                                                                               router markers in round 7
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``

@@ -88,16 +88,65 @@ nets to relieve congestion (GRT-0273 on ``clk_trunk_0_3_net``,
 ``clk_trunk_4_7_net``, ``clk_trunk_2_3_net`` and ``clk_trunk_root_net``), so
 the trunk layer report cannot pass on this run. This is listed as open.
 
-Detailed routing of that database (8 threads) had run four rounds when this
-record was last written, with the violation count falling as the router
-usually goes on a design of this size:
+Detailed routing
+----------------
 
-::
+Detailed routing of that database at 8 threads was started twice, and each
+start was stopped with its session before the router ended, so no routed
+database exists yet. The second start (flow of 1686aa0, config unchanged up to
+128c3a8 except for the later timing ECO hook, which runs after routing) gave
+these counts at the end of each round, from its log:
 
-    [INFO DRT-0199]   Number of violations = 124879.    (round 0)
-    [INFO DRT-0199]   Number of violations = 101328.    (round 1)
-    [INFO DRT-0199]   Number of violations = 95619.     (round 2)
-    [INFO DRT-0199]   Number of violations = 50077.     (round 3)
+==========  ===========  ===========================
+Round       Violations   Time of the round (approx.)
+==========  ===========  ===========================
+0           115,585      41 min
+1           101,321      47 min
+2           95,611       40 min
+3           50,066       50 min
+4           30,825       27 min
+5           21,828       20 min
+6           16,986       about 20 min
+7           14,149 at 90% of the round, when this record was written
+==========  ===========  ===========================
 
-Its end, the antenna rounds after it, fill, GDS and the routed figures are
-still to come.
+The first start, in the session before, gave 124,879, 101,328, 95,619 and
+50,077 over its first four rounds, so the router does not repeat round 0
+exactly between runs at the same thread count.
+
+The router's report after round 4 (``5_route_drc.rpt-5.rpt``, 17,073
+markers) puts 13,908 of them on met1 and 2,853 on met2, 10,000 shorts and
+7,004 spacing markers. Counted in tiles of 200 x 100 um, nearly all lie in
+the channel between the macro rows (y from 400 to 700 um), most between
+x = 400 and 1,000 um and around x = 1,600 um, and by net name most are in
+``u_tile_0/u_lane_0`` (3,582), ``u_tile_1/u_lane_0`` (2,217), the tile level
+of tiles 0 and 1 (3,959) and ``u_tile_0/u_lane_1`` (1,677). Tile 3 has about
+400. The mouths where global routing left its overflow are not where the
+detailed router struggles. The cause is the pin density of the lanes of
+tiles 0 and 1 on met1 and met2, where global routing already used 60% of
+both layers after their reserve, and the rounds shrink the count by only a
+quarter to a third each.
+
+At this pace the router needs some five to six hours at 8 threads, more than
+a session can give it together with the antenna rounds, the timing ECO, fill,
+GDS and a signoff run. What the next runs change, each for a reason found
+here:
+
+* lower cell density in the lanes of tiles 0 and 1, where the markers are,
+  so that met1 and met2 have free tracks at the pins;
+* detailed routing at 14 threads, pinned, with nothing else running;
+* judge the change at global routing by met1 and met2 usage in the channel,
+  not by overflow alone.
+
+Clean checkout
+--------------
+
+``make signoff`` was started from a clean clone of e408590 with an empty
+home and stopped once it had written its global-route database, because its
+detailed routing could not end within the session. Its synthesis netlist,
+placed database and clock-tree database are byte-identical to those of this
+run, and its global-route step gave the same figures (setup -0.245 ns, TNS
+-1.04 ns, hold +0.051 ns, the same three GRT-0273 warnings). Its elapsed
+times: synthesis 1:41, floorplan 3:32, global placement 17:44, resizing and
+detailed placement 8:23, clock tree 9:22, global routing with repairs 56:25
+(min:s).

@@ -19,9 +19,10 @@ Status
 
 The design is **not signed off**. RTL, testbench, constraints and the flow
 through clock tree and global routing exist at full size, with the project's
-own checks. The RTL is frozen (doc/spec.rst, first section). Global routing with
-its repairs has run; detailed routing, GDS, the hand-off views of the routed
-design and the complete `signoff` run have not finished.
+own checks. The RTL is frozen (doc/spec.rst, first section). Detailed routing
+has run seven rounds (115,585 markers down to about 14,000) without reaching
+its end within a session, so there is no routed database, GDS, routed view
+or complete `signoff` run yet (`runs/route-1.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,14 +39,16 @@ design and the complete `signoff` run have not finished.
 | Insertion delay of `clk` | 3.5 ns | 3.262 ns (placement parasitics) | cts-1 |
 | Trunk layers | met3/met4 under the trunk rule | not routed yet; the global router dropped the rule from 4 of 8 trunk nets | route-1 |
 | Global-route overflow | none before detailed routing | 206 (met1 to met4), see route-1 | route-1 |
+| Detailed-route markers | none | about 14,000 in round 7, not finished | route-1 |
 | Antennas | none | 811 on the global routes (repair now after detailed routing) | route-1 |
 | Static IR drop | 3% per rail | not measured | |
 | Scan shift, every chain | passes | 8 of 8 chains on the placed netlist (839 to 840 flops on `clk`, 90 on `rclk`) | place-7 |
 | Four-state reset, Icarus | no control output unknown | 111 of 111 checks | RTL 6fffa67 |
 
 Figures of `cts-1` come from the flow of ce97f5a and those of `route-1` from
-the flow of 1686aa0 (the same clock-tree database; later commits change only
-documents). Clock figures
+the flow of 1686aa0 (the same clock-tree database). Later commits change
+documents, the bench (mutant figures are from 7f1bd90) and the timing ECO
+that runs after detailed routing, so they leave these figures as they are. Clock figures
 are from `scripts/clock_targets.tcl` on the clock-tree database with placement
 parasitics, so they are estimates until the routed database is extracted. Every
 SRAM timing figure rests on the typical-only SRAM view, so it is an estimate.
@@ -56,11 +59,19 @@ constraints, qualification script, flow through placement, CI) and the five
 cases of the second plan review (`doc/design_review.rst`, S1 to S5). Open: the
 first full pass. Done in it so far: the clock tree (own trunk and leaf stages,
 balanced), global routing, the scan-shift and four-state reset simulations,
-the clock target and trunk layer report, the view writer, `make signoff`,
-and RTL freeze. Not done: detailed routing, GDS, the views of the routed
-design, the complete `signoff` run and the run of `make signoff` from a clean
-checkout. Known items:
+the clock target and trunk layer report, the view writer, the timing ECO
+stage, `make signoff`, and RTL freeze. A run of `make signoff` from a clean
+checkout of e408590 repeated synthesis, placement and the clock tree byte for
+byte and global routing with the same figures, and was stopped at detailed
+routing. Not done: detailed routing to the end, GDS, the views of the routed
+design and the complete `signoff` run. Known items:
 
+- Detailed routing converges slowly: its markers lie in the channel, mostly
+  in the lanes of tiles 0 and 1 on met1 and met2 (`runs/route-1.rst`), and it
+  needs more time than a session at 8 threads. The next runs lower the cell
+  density there.
+- The timing ECO (flow/eco.tcl, before the filler cells) has not yet run on
+  a routed database.
 - Global routing ends with about 200 overflow at the mouths of the middle gap
   and the west band, where the input stage's buses leave the north stub
   (`runs/route-1.rst`). Detailed routing is started with it.
