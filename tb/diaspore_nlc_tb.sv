@@ -1807,6 +1807,26 @@ module diaspore_nlc_tb;
   endtask
 
   // Resets in each cycle of a register transfer between the clocks
+  // Register write with a four-cycle clk reset starting delay cycles after the request
+  task automatic write_under_clk_reset(input logic [15:0] address, input logic [31:0] value,
+                                       input int delay, input int phase);
+    logic [31:0] data;
+    bit done;
+    fork
+      begin
+        reg_access(1'b1, address, value, data, done);
+        if (!done)
+          fail($sformatf("a write with a clk reset %0d cycles in did not complete", delay));
+      end
+      begin
+        while (!reg_req)
+          @(posedge clk);
+        wait_cycles(delay);
+        clk_reset(clk_offset(phase), 4);
+      end
+    join
+  endtask
+
   task automatic test_reset_cross();
     logic [31:0] data;
     bit done;
@@ -1833,19 +1853,7 @@ module diaspore_nlc_tb;
       reg_check(ADDR_ID, ID_VALUE, '1, "ID after a clk reset in a read");
       reg_check(ADDR_GAIN + 16'd5, '0, '1, "GAIN5 after a clk reset");
 
-      fork
-        begin
-          reg_access(1'b1, ADDR_THRESH + 16'd2, 32'h1357_2468, data, done);
-          if (!done)
-            fail($sformatf("a write with a clk reset %0d cycles in did not complete", d));
-        end
-        begin
-          while (!reg_req)
-            @(posedge clk);
-          wait_cycles(d);
-          clk_reset(clk_offset(d + 3), 4);
-        end
-      join
+      write_under_clk_reset(ADDR_THRESH + 16'd2, 32'h1357_2468, d, d + 3);
       reg_read(ADDR_THRESH + 16'd2, data);
       if (data !== 32'h1357_2468 && data !== '0)
         fail($sformatf("THRESH2 holds %h after a clk reset %0d cycles into its write", data, d));
@@ -1888,21 +1896,8 @@ module diaspore_nlc_tb;
     // The reset can drop the acknowledge and raise it again after the port has finished. With
     // reg_req already low by then, reg_ack must not rise a second time.
     reg_fast_release = 1'b1;
-    for (int d = 0; d < 12; d++) begin
-      fork
-        begin
-          reg_access(1'b1, ADDR_THRESH + 16'd1, 32'h0F1E_2D3C ^ 32'(d), data, done);
-          if (!done)
-            fail($sformatf("a write with a clk reset %0d cycles in did not complete", d));
-        end
-        begin
-          while (!reg_req)
-            @(posedge clk);
-          wait_cycles(d);
-          clk_reset(clk_offset(d), 4);
-        end
-      join
-    end
+    for (int d = 0; d < 12; d++)
+      write_under_clk_reset(ADDR_THRESH + 16'd1, 32'h0F1E_2D3C ^ 32'(d), d, d);
     reg_fast_release = 1'b0;
 
     // both resets together in a transfer
