@@ -107,8 +107,10 @@ Round       Violations   Time of the round (approx.)
 4           30,825       27 min
 5           21,828       20 min
 6           16,986       about 20 min
-7           14,149 at 90% of the round, when this record was written
+7           13,655       about 20 min
 ==========  ===========  ===========================
+
+Round 8 was running when the session had to land.
 
 The first start, in the session before, gave 124,879, 101,328, 95,619 and
 50,077 over its first four rounds, so the router does not repeat round 0
