@@ -67,9 +67,13 @@ export PRE_IO_PLACEMENT_TCL = $(NLC_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(NLC_FLOW)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(NLC_FLOW)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(NLC_FLOW)/place_report.tcl
-export PLACE_DENSITY ?= 0.60
+# The detailed router's markers gathered where the placer had packed the lanes to its
+# target of 0.60 (run route-1). A target of 0.50 spreads the cells nearly evenly over
+# the channel and the west band. Routability mode is off, since it inflated cells and
+# then stopped short of the target (GPL-0089).
+export PLACE_DENSITY ?= 0.50
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # Clock tree
 # clk gets the project's own tree (flow/clock_trunk_build.tcl): a balanced trunk of
@@ -98,6 +102,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(NLC_FLOW)/route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(NLC_FLOW)/global_route_report.tcl
+export NLC_ROUTE_LAYER_ADJUSTMENT ?= met1 0.25 met2 0.15 met3 0.1 met4 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Antenna repair waits for detailed routing. At global routing its first round put in
@@ -108,6 +113,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(NLC_FLOW)/detail_route_start.tcl
+export NLC_ROUTE_THREADS ?= 14
 
 # Timing ECO
 # Setup and hold are read again with parasitics extracted from the routed wires, and

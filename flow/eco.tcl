@@ -108,6 +108,7 @@ if { $setup >= 0 && $hold >= 0 } {
     $rerouted nets to route again"
 
   global_route -end_incremental
+  set_thread_count $::env(NLC_ROUTE_THREADS)
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $eco_dir/maze.log \
     -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args

@@ -45,9 +45,8 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # Layer adjustments
 # With the stock 0.2 on every layer the global router ended near 600 overflow at the
 # mouths of the middle gap and the west band while met4 stayed three quarters empty.
-# Less reserve on met2 to met4 and a little more on met1, where the cell pins are,
-# left about 100 for the detailed router.
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# The detailed router's markers then sat on met1 and met2 at the cell pins, so met1
+# keeps more reserve than the layers above it (NLC_ROUTE_LAYER_ADJUSTMENT).
+foreach { layer adjustment } $::env(NLC_ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
