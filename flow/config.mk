@@ -61,8 +61,10 @@ export POST_FLOORPLAN_TCL = $(NLC_FLOW)/floorplan.tcl
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(NLC_FLOW)/place_start.tcl
+# At a cap of 30% tile 1 put 1,253 cells of its compressor into the north stub of the
+# middle gap, whose mouth then held the worst of the router's markers (run route-2).
 export PRE_GLOBAL_PLACE_TCL = $(NLC_FLOW)/stub_density.tcl
-export NLC_STUB_DENSITY = 30
+export NLC_STUB_DENSITY ?= 15
 export PRE_IO_PLACEMENT_TCL = $(NLC_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(NLC_FLOW)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(NLC_FLOW)/detail_place.tcl
@@ -74,6 +76,10 @@ export POST_DETAIL_PLACE_TCL = $(NLC_FLOW)/place_report.tcl
 export PLACE_DENSITY ?= 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+# Lane cells of these masters keep a free site on each side (flow/padding.tcl). The
+# placement improver ignores padding, so it is off.
+export NLC_PADDED_MASTERS ?= __(o22ai|a21oi|o21ai)_
+export ENABLE_DPO = 0
 
 # Clock tree
 # clk gets the project's own tree (flow/clock_trunk_build.tcl): a balanced trunk of
@@ -102,7 +108,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(NLC_FLOW)/route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(NLC_FLOW)/global_route_report.tcl
-export NLC_ROUTE_LAYER_ADJUSTMENT ?= met1 0.25 met2 0.15 met3 0.1 met4 0.1
+export NLC_ROUTE_LAYER_ADJUSTMENT ?= met1 0.25 met2 0.3 met3 0.1 met4 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Antenna repair waits for detailed routing. At global routing its first round put in
@@ -119,3 +125,5 @@ export NLC_ROUTE_THREADS ?= 14
 # Setup and hold are read again with parasitics extracted from the routed wires, and
 # any miss is repaired on the routed database before the filler cells go in.
 export PRE_FILLCELL_TCL = $(NLC_FLOW)/eco.tcl
+export NLC_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export NLC_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -11,7 +11,7 @@ repair_timing_helper
 
 # Repair buffers may land over a macro's halo or in a gap between macros.
 source $::env(NLC_FLOW)/keepouts.tcl
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(NLC_FLOW)/padding.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,7 +1,5 @@
 # Before the clock tree
-# conb_1 beside some cells breaks npc.2, so tie cells keep a site free on each side in
-# every legalization.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(NLC_FLOW)/padding.tcl
 
 # The stock step legalizes right after the tree command, so the wrapper around it also
 # builds the trunk first (the tree builder then grows only the leaf trees below the taps)

@@ -1,11 +1,10 @@
 # Before detailed placement
 source $::env(NLC_FLOW)/keepouts.tcl
 
-# Tie cells
-# conb_1 beside some cells breaks npc.2, so tie cells keep a site free on each side.
-# The improver that runs after the legalizer ignores that padding, so the ties are
-# legalized here and then fixed.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Tie cells and padded lane cells
+# The improver that runs after the legalizer ignores padding, so the ties are legalized
+# here and then fixed, and the improver is off (ENABLE_DPO).
+source $::env(NLC_FLOW)/padding.tcl
 detailed_placement
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

@@ -1,6 +1,6 @@
 # Timing ECO on the routed database
 # Setup and hold are read with parasitics extracted from the routed wires at both
-# corners. Where either misses, the resizer repairs them, only new and resized cells
+# corners. Where either misses, the resizer sizes cells and swaps pins, only resized cells
 # are legalized, the nets on those cells lose their wires and are routed again, and
 # antennas are repaired as after detailed routing.
 set block [ord::get_db_block]
@@ -9,26 +9,29 @@ file mkdir $eco_dir
 
 # Parasitics
 # Each corner is extracted in a session of its own, both at once.
-set routed $::env(RESULTS_DIR)/5_2_route.odb
-set extract {}
-foreach corner {slow fast} {
-  append extract "NLC_DB=$routed NLC_CORNER=$corner NLC_SPEF=$eco_dir/$corner.spef\
-    openroad -no_init -exit -threads 4 $::env(NLC_FLOW)/eco_extract.tcl > $eco_dir/extract_$corner.log 2>&1 &\
-    pid_$corner=\$!; "
-}
-append extract {wait $pid_slow && wait $pid_fast}
-exec sh -c $extract
-foreach corner {slow fast} {
-  if { ![file exists $eco_dir/$corner.spef] || [file size $eco_dir/$corner.spef] == 0 } {
-    error "extraction at the $corner corner wrote no parasitics ($eco_dir/extract_$corner.log)"
+proc eco_parasitics { database eco_dir } {
+  set threads [expr { max(1, $::env(NUM_CORES) / 2) }]
+  set extract {}
+  foreach corner {slow fast} {
+    file delete $eco_dir/$corner.spef
+    append extract "NLC_DB=$database NLC_CORNER=$corner NLC_SPEF=$eco_dir/$corner.spef\
+      openroad -no_init -exit -threads $threads $::env(NLC_FLOW)/eco_extract.tcl > $eco_dir/extract_$corner.log 2>&1 &\
+      pid_$corner=\$!; "
+  }
+  append extract {wait $pid_slow && wait $pid_fast}
+  exec sh -c $extract
+  foreach corner {slow fast} {
+    if { ![file exists $eco_dir/$corner.spef] || [file size $eco_dir/$corner.spef] == 0 } {
+      error "extraction at the $corner corner wrote no parasitics ($eco_dir/extract_$corner.log)"
+    }
+    read_spef -corner $corner $eco_dir/$corner.spef
   }
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(NLC_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $eco_dir/slow.spef
-read_spef -corner fast $eco_dir/fast.spef
+eco_parasitics $::env(RESULTS_DIR)/5_2_route.odb $eco_dir
 
 set ::env(NLC_STAGE) 5_2_routed
 source $::env(NLC_FLOW)/route_report.tcl
@@ -54,7 +57,13 @@ if { $setup >= 0 && $hold >= 0 } {
 
   source $::env(NLC_FLOW)/route_start.tcl
   global_route -start_incremental
-  repair_timing_helper
+  set_dont_use $::env(DONT_USE_CELLS)
+  # Sizing and pin swaps only: buffering builds its trees from global routes, and a
+  # routed database has none that reach every pin (RSZ-0074). The fill step has erased
+  # SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN, so the margins come from settings of
+  # their own.
+  repair_timing_helper -sequence sizeup,swap \
+    -setup_margin $::env(NLC_ECO_SETUP_MARGIN) -hold_margin $::env(NLC_ECO_HOLD_MARGIN)
 
   # Legalize only new and resized cells
   set locked {}
@@ -78,8 +87,15 @@ if { $setup >= 0 && $hold >= 0 } {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     lappend current $name
-    if { [info exists before($name)] && [lindex $before($name) 0] == [[$inst getMaster] getName] \
-      && [lindex $before($name) 1] == [$inst getLocation] } {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        lappend nets [$net getName]
+      }
+    }
+    # A pin swap changes the nets but neither master nor location.
+    if { [info exists before($name)] && $before($name) == [list [[$inst getMaster] getName] [$inst getLocation] $nets] } {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -124,5 +140,10 @@ if { $setup >= 0 && $hold >= 0 } {
   if { ![design_is_routed] } {
     error "the timing ECO left unrouted nets"
   }
-  orfs_write_db $eco_dir/5_2_eco.odb
+  write_db $eco_dir/5_2_eco.odb
+
+  # Timing after the repair
+  eco_parasitics $eco_dir/5_2_eco.odb $eco_dir
+  set ::env(NLC_STAGE) 5_2_eco
+  source $::env(NLC_FLOW)/route_report.tcl
 }

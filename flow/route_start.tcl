@@ -8,9 +8,9 @@ foreach region [[ord::get_db_block] getRegions] {
   }
 }
 
-# Repairs add buffers that the detailed placer must legalize, so tie cells keep their
+# Repairs add buffers that the detailed placer must legalize, so padded cells keep their
 # padding and the keep-out move runs ahead of every legalization in this step.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(NLC_FLOW)/padding.tcl
 if { [info commands nlc_stock_detailed_placement] == "" } {
   rename detailed_placement nlc_stock_detailed_placement
   proc detailed_placement { args } {
@@ -45,8 +45,10 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # Layer adjustments
 # With the stock 0.2 on every layer the global router ended near 600 overflow at the
 # mouths of the middle gap and the west band while met4 stayed three quarters empty.
-# The detailed router's markers then sat on met1 and met2 at the cell pins, so met1
-# keeps more reserve than the layers above it (NLC_ROUTE_LAYER_ADJUSTMENT).
+# The detailed router's markers then sat on met1 and met2 in the lanes, where met2 was
+# nearly full and met4 half empty, so met2 keeps more reserve to move north-south wire
+# up to met4 (NLC_ROUTE_LAYER_ADJUSTMENT). More reserve on met1 overflowed the channel,
+# whose east-west nets have only met1 and met3.
 foreach { layer adjustment } $::env(NLC_ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
