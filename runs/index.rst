@@ -27,11 +27,15 @@ cts-1           ce97f5a    clock tree           +0.144    0.00      +0.051    n/
 route-1         1686aa0    detailed routing,    -0.245    -1.04     +0.051    206        n/a   811 antenna violations on the
                            stopped in round 7                                                  global routes; about 14,000
                                                                                                router markers in round 7
+route-2         ca578b2    detailed routing,    -0.283    -0.28     -0.022    167        n/a   18,167 router markers in round
+                           stopped in round 9                                                  8; spread placement
+route-3         a74b639    detailed routing     -0.101    -0.36     +0.052    392        n/a   padded lane cells, met2 reserve
+                                                                                               0.3; 102,123 markers in round 1, running
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
-(which also covers place-4), ``place-6.rst``, ``place-7.rst``, ``cts-1.rst`` and
-``route-1.rst``. The run
+(which also covers place-4), ``place-6.rst``, ``place-7.rst``, ``cts-1.rst``,
+``route-1.rst``, ``route-2.rst`` and ``route-3.rst``. The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures

@@ -80,8 +80,8 @@ detailed routing gives it back.
 Detailed routing
 ----------------
 
-Detailed routing of that database ran at 14 threads with nothing else heavy
-on the machine. Counts at the end of each round, from its log:
+Detailed routing of that database ran at 14 threads, alone on the machine
+until round 7. Counts at the end of each round, from its log:
 
 ==========  ===========  =============  ===========
 Round       route-2      route-1        Time (min)
@@ -93,18 +93,22 @@ Round       route-2      route-1        Time (min)
 4           37,086       30,825         17
 5           29,396       21,828         12
 6           24,757       16,986         12
+7           21,256       13,655         15
+8           18,167       not run        32
 ==========  ===========  =============  ===========
 
-At 14 threads a round takes about a third of its time at 8, but the spread
+Round 8 ran beside the placement and global routing of route-3, which slowed
+it. At 14 threads a round takes about a third of its time at 8, but the spread
 placement converges more slowly than route-1 from round 4 on, at about a
 sixth fewer markers a round. At that pace the router would need some 25 more
-rounds, more than the session has left, so the run was judged here and the
-next placement was started beside it.
+rounds, more than the session had left. It ran on while the next placement
+and its global routes were made beside it, and was stopped in round 9 when
+route-3 was ready for detailed routing.
 
 Where the markers are
 ---------------------
 
-The router's report after round 5 lists 18,554 markers (it keeps at most
+The router's report written after round 5 lists 18,554 markers (it keeps at most
 10,000 of one kind, so the shorts are cut off there): 78% on met1 and 19% on
 met2, in the channel between x = 600 and 1,000 um and between x = 1,400 and
 1,800 um, at y = 550 to 650 um. By net they are in the lanes and the

@@ -20,14 +20,17 @@ Status
 The design is **not signed off**. RTL, testbench, constraints and the flow
 through clock tree and global routing exist at full size, with the project's
 own checks. The RTL is frozen (doc/spec.rst, first section). Detailed routing
-has run seven rounds (115,585 markers down to about 14,000) without reaching
-its end within a session, so there is no routed database, GDS, routed view
-or complete `signoff` run yet (`runs/route-1.rst`).
+has not yet reached its end within a session, so there is no routed database,
+GDS, routed view or complete `signoff` run yet. Run `route-2` spread the
+placement and converged more slowly than `route-1`; an analysis of its global
+routes placed the markers on the lanes' partial-product logic, and run
+`route-3` pads those cells and moves north-south wire to met4
+(`runs/route-2.rst`, `runs/route-3.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 at sign-off | -0.245 ns (TNS -1.04 ns) at the end of global routing, global-route parasitics; +0.144 ns after the clock tree | route-1, cts-1 |
-| Hold, ff_n40C_1v95 | slack at least 0 | +0.051 ns at the end of global routing | route-1 |
+| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 at sign-off | -0.101 ns (TNS -0.36 ns) at the end of global routing, global-route parasitics; +0.057 ns after the clock tree | route-3 |
+| Hold, ff_n40C_1v95 | slack at least 0 | +0.052 ns at the end of global routing | route-3 |
 | Cells | about 38,000 planned, corrected to 84,000 | 83,868 after synthesis | synth-lanes |
 | SRAMs | eight 512x32 | 8 (`LANES` = 8) | place-7 |
 | Starting utilization | 46% | 45.2% (core 3252.66 x 1093.44 um) | place-7 |
@@ -35,20 +38,19 @@ or complete `signoff` run yet (`runs/route-1.rst`).
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants, bench of this commit |
 | Coverage | 90% of lines and branches | 100%, 100% | signoff coverage |
-| Skew within `clk` | 0.7 ns | 0.617 ns (placement parasitics) | cts-1 |
-| Insertion delay of `clk` | 3.5 ns | 3.262 ns (placement parasitics) | cts-1 |
-| Trunk layers | met3/met4 under the trunk rule | not routed yet; the global router dropped the rule from 4 of 8 trunk nets | route-1 |
-| Global-route overflow | none before detailed routing | 206 (met1 to met4), see route-1 | route-1 |
-| Detailed-route markers | none | about 14,000 in round 7, not finished | route-1 |
-| Antennas | none | 811 on the global routes (repair now after detailed routing) | route-1 |
+| Skew within `clk` | 0.7 ns | 0.529 ns (placement parasitics) | route-3 |
+| Insertion delay of `clk` | 3.5 ns | 3.176 ns (placement parasitics) | route-3 |
+| Trunk layers | met3/met4 under the trunk rule | not routed yet; the global router dropped the rule from 1 of 8 trunk nets (4 of 8 in route-1 and route-2) | route-3 |
+| Global-route overflow | none before detailed routing | 392 (met1 to met4) | route-3 |
+| Detailed-route markers | none | 102,123 after round 1, running (route-2: 18,167 in round 8, stopped) | route-3 |
+| Antennas | none | not checked on routed wires yet (repair runs after detailed routing) | |
 | Static IR drop | 3% per rail | not measured | |
 | Scan shift, every chain | passes | 8 of 8 chains on the placed netlist (839 to 840 flops on `clk`, 90 on `rclk`) | place-7 |
 | Four-state reset, Icarus | no control output unknown | 111 of 111 checks | RTL 6fffa67 |
 
-Figures of `cts-1` come from the flow of ce97f5a and those of `route-1` from
-the flow of 1686aa0 (the same clock-tree database). Later commits change
-documents, the bench (mutant figures are from 7f1bd90) and the timing ECO
-that runs after detailed routing, so they leave these figures as they are. Clock figures
+Figures of `route-3` come from the flow of a74b639 (`route-2` from ca578b2).
+Later commits change only documents and run records. Mutant figures are from
+the bench of 7f1bd90, unchanged since. Clock figures
 are from `scripts/clock_targets.tcl` on the clock-tree database with placement
 parasitics, so they are estimates until the routed database is extracted. Every
 SRAM timing figure rests on the typical-only SRAM view, so it is an estimate.
@@ -66,18 +68,21 @@ byte and global routing with the same figures, and was stopped at detailed
 routing. Not done: detailed routing to the end, GDS, the views of the routed
 design and the complete `signoff` run. Known items:
 
-- Detailed routing converges slowly: its markers lie in the channel, mostly
-  in the lanes of tiles 0 and 1 on met1 and met2 (`runs/route-1.rst`), and it
-  needs more time than a session at 8 threads. The next runs lower the cell
-  density there.
-- The timing ECO (flow/eco.tcl, before the filler cells) has not yet run on
-  a routed database.
-- Global routing ends with about 200 overflow at the mouths of the middle gap
-  and the west band, where the input stage's buses leave the north stub
-  (`runs/route-1.rst`). Detailed routing is started with it.
-- The global router dropped the trunk rule from four of the eight trunk nets
-  to relieve that congestion; a hook gives it back before detailed routing,
-  which is not yet proven by a routed database.
+- Detailed routing converges slowly. Its markers lie on the lanes'
+  partial-product logic and tile 1's compressor, where met2 is nearly full
+  (`runs/route-2.rst`). Route-3 pads those cells and moves north-south wire
+  to met4; its detailed routing is judged by its marker counts per round
+  against route-2's (`runs/route-3.rst`).
+- The timing ECO (flow/eco.tcl, before the filler cells) has run only on the
+  flow's small example, where it sized cells and swapped pins to GDS. It does
+  not buffer (a routed database gives the resizer no global routes to build
+  buffer trees from), and its hold repair has not been exercised.
+- Global routing of route-3 ends with 392 overflow, more than route-2's 167,
+  since the padding takes area in the lanes. Detailed routing is started
+  with it.
+- The global router dropped the trunk rule from one of the eight trunk nets
+  (four in route-1 and route-2); a hook gives it back before detailed
+  routing, which is not yet proven by a routed database.
 - Antenna repair runs after detailed routing only: at global routing its first
   round put in 1,474 diodes for 811 violations, and the reroute after it did
   not end (`runs/route-1.rst`).
