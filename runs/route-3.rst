@@ -95,7 +95,19 @@ Round       route-3      route-2
 ==========  ===========  ===========
 0           116,902      121,658
 1           102,123      101,708
+2           95,525       94,659
+3           57,354       54,263
+4           39,758       37,086
 ==========  ===========  ===========
+
+Through round 4 route-3 follows route-2 within a tenth, and both stay behind
+route-1 (30,825 in round 4), whose placement was packed to 0.60 with
+routability mode on. Neither the padding nor the wire moved from met2 to met4
+made the router converge faster, so the markers are not mainly a matter of
+pin access or of met2 alone. What the three runs share is the channel's
+east-west supply: the guides of route-2 cross the two marker spots with 95 to
+101% of the usable met1 and met3 tracks, and spreading the cells only adds
+wire there. The run goes on at the time of this record.
 
 The placement of the clean clone of a74b639 that ran ``make ci`` (8 threads)
 is byte-identical to this run's (4 threads).
