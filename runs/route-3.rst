@@ -98,9 +98,11 @@ Round       route-3      route-2
 2           95,525       94,659
 3           57,354       54,263
 4           39,758       37,086
+5           31,392       29,396
+6           26,719       24,757
 ==========  ===========  ===========
 
-Through round 4 route-3 follows route-2 within a tenth, and both stay behind
+Through round 6 route-3 follows route-2 within a tenth, and both stay behind
 route-1 (30,825 in round 4), whose placement was packed to 0.60 with
 routability mode on. Neither the padding nor the wire moved from met2 to met4
 made the router converge faster, so the markers are not mainly a matter of
