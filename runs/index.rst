@@ -30,7 +30,7 @@ route-1         1686aa0    detailed routing,    -0.245    -1.04     +0.051    20
 route-2         ca578b2    detailed routing,    -0.283    -0.28     -0.022    167        n/a   18,167 router markers in round
                            stopped in round 9                                                  8; spread placement
 route-3         a74b639    detailed routing     -0.101    -0.36     +0.052    392        n/a   padded lane cells, met2 reserve
-                                                                                               0.3; 26,719 markers in round 6, running
+                                                                                               0.3; 21,816 markers in round 8, running
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``

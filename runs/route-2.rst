@@ -81,7 +81,7 @@ Detailed routing
 ----------------
 
 Detailed routing of that database ran at 14 threads, alone on the machine
-until round 7. Counts at the end of each round, from its log:
+until round 8. Counts at the end of each round, from its log:
 
 ==========  ===========  =============  ===========
 Round       route-2      route-1        Time (min)
@@ -97,8 +97,9 @@ Round       route-2      route-1        Time (min)
 8           18,167       not run        32
 ==========  ===========  =============  ===========
 
-Round 8 ran beside the placement and global routing of route-3, which slowed
-it. At 14 threads a round takes about a third of its time at 8, but the spread
+Round 8 ran beside the placement and global routing of route-3, but
+route-3's own round 8 took 37 minutes alone on the machine, so the long round
+is the router's own schedule more than the load. At 14 threads a round takes about a third of its time at 8, but the spread
 placement converges more slowly than route-1 from round 4 on, at about a
 sixth fewer markers a round. At that pace the router would need some 25 more
 rounds, more than the session had left. It ran on while the next placement

@@ -100,16 +100,19 @@ Round       route-3      route-2
 4           39,758       37,086
 5           31,392       29,396
 6           26,719       24,757
+7           23,967       21,256
+8           21,816       18,167
 ==========  ===========  ===========
 
-Through round 6 route-3 follows route-2 within a tenth, and both stay behind
+Through round 8 route-3 follows route-2 within a fifth, and both stay behind
 route-1 (30,825 in round 4), whose placement was packed to 0.60 with
 routability mode on. Neither the padding nor the wire moved from met2 to met4
 made the router converge faster, so the markers are not mainly a matter of
 pin access or of met2 alone. What the three runs share is the channel's
 east-west supply: the guides of route-2 cross the two marker spots with 95 to
 101% of the usable met1 and met3 tracks, and spreading the cells only adds
-wire there. The run goes on at the time of this record.
+wire there. Round 8 took 37 minutes, alone on the machine, against 12 to 16 for rounds
+4 to 7. The run goes on at the time of this record.
 
 The placement of the clean clone of a74b639 that ran ``make ci`` (8 threads)
 is byte-identical to this run's (4 threads).

@@ -42,7 +42,7 @@ routes placed the markers on the lanes' partial-product logic, and run
 | Insertion delay of `clk` | 3.5 ns | 3.176 ns (placement parasitics) | route-3 |
 | Trunk layers | met3/met4 under the trunk rule | not routed yet; the global router dropped the rule from 1 of 8 trunk nets (4 of 8 in route-1 and route-2) | route-3 |
 | Global-route overflow | none before detailed routing | 392 (met1 to met4) | route-3 |
-| Detailed-route markers | none | 26,719 after round 6, running (route-2: 37,086 in round 4 and 18,167 in round 8; route-1: 30,825 in round 4) | route-3 |
+| Detailed-route markers | none | 21,816 after round 8, running (route-2: 37,086 in round 4 and 18,167 in round 8; route-1: 30,825 in round 4) | route-3 |
 | Antennas | none | not checked on routed wires yet (repair runs after detailed routing) | |
 | Static IR drop | 3% per rail | not measured | |
 | Scan shift, every chain | passes | 8 of 8 chains on the placed netlist (839 to 840 flops on `clk`, 90 on `rclk`) | place-7 |
@@ -71,7 +71,7 @@ design and the complete `signoff` run. Known items:
 - Detailed routing converges slowly. Its markers lie on the lanes'
   partial-product logic and tile 1's compressor, where met2 is nearly full
   (`runs/route-2.rst`). Route-3 pads those cells and moves north-south wire
-  to met4, but through round 6 it follows route-2 and stays behind route-1,
+  to met4, but through round 8 it follows route-2 and stays behind route-1,
   whose placement was denser (`runs/route-3.rst`). The guides of route-2
   cross the marker spots with 95 to 101% of the channel's usable east-west
   tracks, so the next step must lower that demand or give the router more
