@@ -81,7 +81,7 @@ Detailed routing
 ----------------
 
 Detailed routing of that database ran at 14 threads, alone on the machine
-until round 8. Counts at the end of each round, from its log:
+until round 7. Counts at the end of each round, from its log:
 
 ==========  ===========  =============  ===========
 Round       route-2      route-1        Time (min)
