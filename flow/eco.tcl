@@ -2,7 +2,8 @@
 # Setup and hold are read with parasitics extracted from the routed wires at both
 # corners. Where either misses, the resizer sizes cells and swaps pins, only resized cells
 # are legalized, the nets on those cells lose their wires and are routed again, and
-# antennas are repaired as after detailed routing.
+# antennas are repaired as after detailed routing. Only nets without wires are routed
+# again (NLC_DRT_REPAIR_END_ITER incremental rounds).
 set block [ord::get_db_block]
 set eco_dir $::env(RESULTS_DIR)/eco
 file mkdir $eco_dir
@@ -126,12 +127,12 @@ if { $setup >= 0 && $hold >= 0 } {
   global_route -end_incremental
   set_thread_count $::env(NLC_ROUTE_THREADS)
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $eco_dir/maze.log \
-    -droute_end_iter 64 -verbose 1]
+    -droute_end_iter $::env(NLC_DRT_REPAIR_END_ITER) -verbose 1]
   detailed_route {*}$route_args
 
   # Antennas
   set round 0
-  while { [check_antennas] && $round < 5 } {
+  while { $round < $::env(NLC_ANTENNA_ROUNDS) && [check_antennas] } {
     repair_antennas
     detailed_route {*}$route_args
     incr round
