@@ -129,7 +129,7 @@ export DETAILED_ROUTE_END_ITERATION = $(NLC_DRT_END_ITER)
 # Antenna rounds after detailed routing (flow/antenna_repair.tcl) and the timing ECO
 # route again only the nets that lost their wires: on a routed database the router's
 # rounds 0 to 2 are incremental and leave every net that has wires, and later rounds
-# would work on all markers again.
+# would work on all markers again. Both wait for a route without markers.
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 export POST_DETAIL_ROUTE_TCL = $(NLC_FLOW)/antenna_repair.tcl
 export NLC_ANTENNA_ROUNDS ?= 3

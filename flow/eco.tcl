@@ -41,8 +41,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/
 # Repair
 set setup [worst_slack -corner slow -max]
 set hold [worst_slack -corner fast -min]
+# On a route that still has markers the ECO is not run: rerouting the resized cells'
+# nets starts the router's incremental rounds, which on such a route took the markers
+# from 102,123 to 252,770 in their first round (antenna repair of run full-1).
+source $::env(NLC_FLOW)/route_markers.tcl
+set markers [nlc_route_markers]
 if { $setup >= 0 && $hold >= 0 } {
   puts "Timing ECO: none needed (setup $setup ns, hold $hold ns)"
+} elseif { $markers > 0 } {
+  puts "Timing ECO skipped: detailed routing left markers ($markers or more in its report);\
+    setup $setup ns, hold $hold ns"
 } else {
   # Cells before the repair
   foreach inst [$block getInsts] {
