@@ -77,7 +77,7 @@ picture:
 	convert build/layout_placed.png -colors 16 runs/layout_placed.png
 
 picture-routed:
-	NLC_DB=$(RESULTS)/5_route.odb NLC_PNG=$(CURDIR)/build/layout_routed.png NLC_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	NLC_DB=$(RESULTS)/6_final.odb NLC_PNG=$(CURDIR)/build/layout_routed.png NLC_WIRES=1 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_picture.tcl
 	convert build/layout_routed.png -colors 16 runs/layout_routed.png
 

@@ -21,8 +21,13 @@ run() {
     tail -n 5 "$OUT/$name.log"
 }
 
-# The command prints its verdict last; only SIGNOFF PASS is signed off.
-run signoff signoff run signoff/diaspore_nlc.toml
+# The command prints its verdict last; only SIGNOFF PASS is signed off. This run
+# renews the record of figures (runs/signoff.csv) unless NLC_SIGNOFF_RECORD=0.
+record=()
+if [ "${NLC_SIGNOFF_RECORD:-1}" = 1 ]; then
+    record=(--record)
+fi
+run signoff signoff run signoff/diaspore_nlc.toml "${record[@]}"
 verdict=$(grep -E '^SIGNOFF ' "$OUT/signoff.log" | tail -n 1)
 if [ "$verdict" != "SIGNOFF PASS" ]; then
     failed=1

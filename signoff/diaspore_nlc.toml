@@ -1,5 +1,7 @@
 include = "signoff/diaspore_nlc.limits.toml"
 design = "design.json"
+# 85,000 cells and eight SRAMs: each tool gets three times its stock time-out
+patience = 3
 
 # ORFS outputs, platform sky130hd, variant base
 [files]
