@@ -19,12 +19,10 @@ name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
 # Resets
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rrst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, so in shift the reset inputs reach the registers directly and are held by the tester"
-
+# In shift, test_mode bypasses both reset synchronizers and the tester holds the reset
+# inputs. The crossings check searches only func (shift only shifts the scan chains),
+# so an entry for shift matched nothing and failed as unused (run full-2); the bypass
+# is covered by the scan-shift simulation, which holds both resets high.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rrst_n"]
