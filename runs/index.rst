@@ -19,9 +19,9 @@ place-3         6fffa67    detailed placement   -0.129    -0.16     +0.068    no
 place-4         9d1d375    detailed placement   -0.833    -1.08     +0.039    not routed n/a   early run fails on taps
 place-5         97abb83    detailed placement   -0.313    -0.58     +0.036    not routed n/a   0.59 mm2 cells, 45.6% at start
 place-6         0ad755c    detailed placement   +0.641    0.00      +0.030    1,923 in a n/a   0.57 mm2 cells, 45.2% at start
-                                                                          trial
+                                                                              trial
 place-7         70b5524    detailed placement   +0.730    0.00      +0.028    108 in a   n/a   stub density cap 30%
-                                                                          trial
+                                                                              trial
 cts-1           ce97f5a    clock tree           +0.144    0.00      +0.051    n/a        n/a   insertion 3.262 ns, skew 0.617 ns
                                                                                                (estimates)
 route-1         1686aa0    detailed routing,    -0.245    -1.04     +0.051    206        n/a   811 antenna violations on the
@@ -31,11 +31,23 @@ route-2         ca578b2    detailed routing,    -0.283    -0.28     -0.022    16
                            stopped in round 9                                                  8; spread placement
 route-3         a74b639    detailed routing     -0.101    -0.36     +0.052    392        n/a   padded lane cells, met2 reserve
                                                                                                0.3; 21,816 markers in round 8, running
+full-1          154dece    detailed routing     not read  not read  not read  392        n/a   antenna repair on the dirty
+                           rounds 0-1, antenna                                                 route raised the markers from
+                           repair; stopped                                                     102,123 to 252,770
+full-2          154dece    GDS, views, signoff  -1.338    -56.85    +0.031    392        fail  39,758 router markers after
+                                                                                               round 4; SIGNOFF FAIL
+full-3          3896a36    GDS, views, signoff  -1.338    -56.85    +0.031    392        fail  repeat of full-2, whose build
+                                                                                               was lost with the machine
+grid-1a         3896a36    global routing       -0.193    -0.47     +0.050    253        n/a   every second met4 stripe
+                                                                                               removed on full-3's clock tree
+grid-1b         3896a36    global routing       -1.126    -5.46     +0.052    451        n/a   grid at twice the pitch in the
+                                                                                               flow, route-1's placement
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
 (which also covers place-4), ``place-6.rst``, ``place-7.rst``, ``cts-1.rst``,
-``route-1.rst``, ``route-2.rst`` and ``route-3.rst``. The run
+``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``full-1.rst``,
+``full-2.rst`` (full-2 and full-3) and ``grid-1.rst``. The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures

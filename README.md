@@ -8,87 +8,87 @@ two-bit sampling leaves of them, and subtracts those ghosts before the profile
 goes to the Doppler processor. It is one flat block in sky130hd with eight
 512x32 SRAMs, for 75 MHz at the slow corner with the Grade 1 aging derates.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_routed.png)
 
-The picture is the placed database of run `place-6` (drawn by `make picture`):
-buffer macros along the north edge, template macros along the south edge, the
-logic in the channel, the gaps and the west band.
+The picture is the final database of run `full-3` (drawn by `make
+picture-routed`): buffer macros along the north edge, template macros along
+the south edge, the logic in the channel, the gaps and the west band.
 
 Status
 ------
 
-The design is **not signed off**. RTL, testbench, constraints and the flow
-through clock tree and global routing exist at full size, with the project's
-own checks. The RTL is frozen (doc/spec.rst, first section). Detailed routing
-has not yet reached its end within a session, so there is no routed database,
-GDS, routed view or complete `signoff` run yet. Run `route-2` spread the
-placement and converged more slowly than `route-1`; an analysis of its global
-routes placed the markers on the lanes' partial-product logic, and run
-`route-3` pads those cells and moves north-south wire to met4
-(`runs/route-2.rst`, `runs/route-3.rst`).
+The design is **not signed off**. The first full pass has run: `make signoff`
+from a clean checkout went through every stage to GDS, wrote the hand-off
+views and ran the whole `signoff run` and the project's own checks (runs
+`full-2` and `full-3`, `runs/full-2.rst`). The verdict is SIGNOFF FAIL on seven
+checks, every one of them listed in `signoff/pending` with its figure. All
+seven follow from the detailed route, which is bounded to rounds 0
+to 4 so that the pass ends within a session and still has 39,758 router
+markers. The RTL is frozen (doc/spec.rst, first section). A trial that
+removed every second met4 stripe cut global-route overflow from 392 to 253
+(`runs/grid-1.rst`), and the next full run takes that grid.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 at sign-off | -0.101 ns (TNS -0.36 ns) at the end of global routing, global-route parasitics; +0.057 ns after the clock tree | route-3 |
-| Hold, ff_n40C_1v95 | slack at least 0 | +0.052 ns at the end of global routing | route-3 |
-| Cells | about 38,000 planned, corrected to 84,000 | 83,868 after synthesis | synth-lanes |
-| SRAMs | eight 512x32 | 8 (`LANES` = 8) | place-7 |
-| Starting utilization | 46% | 45.2% (core 3252.66 x 1093.44 um) | place-7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical fail | full-3 |
+| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -1.291 ns in func, 102 of 12,261 endpoints (signoff); -0.101 ns at global routing | full-3 |
+| Hold, ff_n40C_1v95 | slack at least 0 | +0.057 ns (signoff) | full-3 |
+| Detailed-route markers | none | 39,758 after round 4, the flow's bound | full-3 |
+| Antennas | none | 796 nets over the ratio; repair waits for a clean route | full-3 |
+| DRC, LVS | clean | 3 of 16 and 8 of 10 items pass, where the markers stand | full-3 |
+| Slew and capacitance | within limits | 1,357 slew and 22 capacitance pins over at the slow corner | full-3 |
+| Clock slew | 150 ps at the typical corner | 155.96 ps on 24 of 5,968 pins | full-3 |
+| Power | reported | 127.2 mW on the bench workload | full-3 |
+| Static IR drop | 3% per rail | 0.48% (8.66 mV) at the typical corner | full-3 |
+| Cells | about 38,000 planned, corrected to 84,000 | 83,860 after synthesis | full-3 |
+| SRAMs | eight 512x32 | 8 (`LANES` = 8) | full-3 |
+| Starting utilization | 46% | 45.21% (core 3252.66 x 1093.44 um) | full-2 |
 | Latency, first bin in to first bin out | at most 1,400 cycles | 1,331 | bench workload |
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants, bench of this commit |
 | Coverage | 90% of lines and branches | 100%, 100% | signoff coverage |
-| Skew within `clk` | 0.7 ns | 0.529 ns (placement parasitics) | route-3 |
-| Insertion delay of `clk` | 3.5 ns | 3.176 ns (placement parasitics) | route-3 |
-| Trunk layers | met3/met4 under the trunk rule | not routed yet; the global router dropped the rule from 1 of 8 trunk nets (4 of 8 in route-1 and route-2) | route-3 |
-| Global-route overflow | none before detailed routing | 392 (met1 to met4) | route-3 |
-| Detailed-route markers | none | 21,816 after round 8, running (route-2: 37,086 in round 4 and 18,167 in round 8; route-1: 30,825 in round 4) | route-3 |
-| Antennas | none | not checked on routed wires yet (repair runs after detailed routing) | |
-| Static IR drop | 3% per rail | not measured | |
-| Scan shift, every chain | passes | 8 of 8 chains on the placed netlist (839 to 840 flops on `clk`, 90 on `rclk`) | place-7 |
-| Four-state reset, Icarus | no control output unknown | 111 of 111 checks | RTL 6fffa67 |
+| Skew within `clk` | 0.7 ns | 0.999 ns on the routed database (0.529 ns with placement parasitics) | full-2 |
+| Insertion delay of `clk` | 3.5 ns | 4.141 ns on the routed database (3.176 ns with placement parasitics) | full-2 |
+| Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have 206.3 um of wire below met3 away from pins | full-2 |
+| Global-route overflow | none before detailed routing | 392 (253 with the sparser grid of grid-1a) | full-3 |
+| Scan shift, every chain | passes | 8 of 8 chains of the final netlist (839 to 840 flops on `clk`, 90 on `rclk`) | full-2 |
+| Four-state reset, Icarus | no control output unknown | 111 of 111 checks | full-2 |
 
-Figures of `route-3` come from the flow of a74b639 (`route-2` from ca578b2).
-Later commits change only documents and run records. Mutant figures are from
-the bench of 7f1bd90, unchanged since. Clock figures
-are from `scripts/clock_targets.tcl` on the clock-tree database with placement
-parasitics, so they are estimates until the routed database is extracted. Every
-SRAM timing figure rests on the typical-only SRAM view, so it is an estimate.
-Runs and their records are in `runs/`.
+Figures of `full-2` come from the flow of 154dece, those of `full-3` and
+`grid-1` from 3896a36, which has the same flow. Later commits change
+documents, run records and open items only. Mutant figures are from the
+bench of 7f1bd90, unchanged since. Every SRAM timing figure rests on the
+typical-only SRAM view, so it is an estimate. Runs and their records are in
+`runs/`.
 
 Closed: the trial netlist (specification, model, full RTL, testbench,
-constraints, qualification script, flow through placement, CI) and the five
-cases of the second plan review (`doc/design_review.rst`, S1 to S5). Open: the
-first full pass. Done in it so far: the clock tree (own trunk and leaf stages,
-balanced), global routing, the scan-shift and four-state reset simulations,
-the clock target and trunk layer report, the view writer, the timing ECO
-stage, `make signoff`, and RTL freeze. A run of `make signoff` from a clean
-checkout of e408590 repeated synthesis, placement and the clock tree byte for
-byte and global routing with the same figures, and was stopped at detailed
-routing. Not done: detailed routing to the end, GDS, the views of the routed
-design and the complete `signoff` run. Known items:
+constraints, qualification script, flow through placement, CI), the five
+cases of the second plan review (`doc/design_review.rst`, S1 to S5) and the
+first full pass (scan, clock tree, routing, GDS, views, the complete sign-off
+run, the own checks, `make signoff` from a clean checkout, RTL freeze). Open:
+routing to no markers, and with it antenna repair, the timing ECO on the
+routed database, DRC, LVS and the clock targets. Known items:
 
-- Detailed routing converges slowly. Its markers lie on the lanes'
-  partial-product logic and tile 1's compressor, where met2 is nearly full
-  (`runs/route-2.rst`). Route-3 pads those cells and moves north-south wire
-  to met4, but through round 8 it follows route-2 and stays behind route-1,
-  whose placement was denser (`runs/route-3.rst`). The guides of route-2
-  cross the marker spots with 95 to 101% of the channel's usable east-west
-  tracks, so the next step must lower that demand or give the router more
-  time than one session.
+- Detailed routing converges slowly. Its markers lie in the channel, mostly
+  met1 and met2 spacing on the lanes' partial-product logic, where the
+  guides cross with 95 to 101% of the channel's usable east-west tracks
+  (`runs/route-2.rst`). Half of the channel's met3 tracks are cut every 27 um
+  by the met4 stripes' via stacks; removing every second stripe lowered the
+  global-route overflow by 35% (`runs/grid-1.rst`). The flow bounds the router
+  to rounds 0 to 4 (88 minutes alone on the machine) until the route
+  converges within a session.
+- Antenna repair and the timing ECO run only on a route without markers,
+  because one antenna round on the unfinished route raised the markers from
+  102,123 to 252,770 (`runs/full-1.rst`).
 - The timing ECO (flow/eco.tcl, before the filler cells) has run only on the
   flow's small example, where it sized cells and swapped pins to GDS. It does
-  not buffer (a routed database gives the resizer no global routes to build
-  buffer trees from), and its hold repair has not been exercised.
-- Global routing of route-3 ends with 392 overflow, more than route-2's 167,
-  since the padding takes area in the lanes. Detailed routing is started
-  with it.
-- The global router dropped the trunk rule from one of the eight trunk nets
-  (four in route-1 and route-2); a hook gives it back before detailed
-  routing, which is not yet proven by a routed database.
-- Antenna repair runs after detailed routing only: at global routing its first
-  round put in 1,474 diodes for 811 violations, and the reroute after it did
-  not end (`runs/route-1.rst`).
+  not buffer, and its hold repair has not been exercised.
+- The routed clock tree misses both clock targets and the trunk rule,
+  against estimates that met them after the tree was built. The causes were
+  not yet traced.
+- Global routing ends with 392 overflow (route-3, full-2, full-3), more than
+  route-2's 167, since the padding takes area in the lanes. Detailed routing
+  is started with it.
 - The starting utilization is 45.2% against 46%, since the core height is
   taken in whole rows that put the macro rows on their pins' track pattern.
 - The locked limits plan 76,000 cells, the requirements about 38,000; the
@@ -154,7 +154,7 @@ Repository
 | `model/` | bit-exact reference model and its self-check |
 | `tb/` | self-checking top-level testbench, the four-state reset bench, the scan-shift bench |
 | `tests/cases/` | generated test inputs and expectations, with their generator |
-| `flow/` | ORFS settings, the team's Tcl hooks and the SDC by mode |
-| `scripts/` | qualification script, floorplan check, scan-shift and four-state reset simulations, clock targets and trunk layer report, view writer, sign-off driver |
+| `flow/` | ORFS settings, the project's Tcl hooks and the SDC by mode |
+| `scripts/` | qualification script, floorplan check, scan-shift and four-state reset simulations, clock targets and trunk layer report, view writer, sign-off driver, the power-grid trial of run grid-1 |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs and the records of runs that decided something |
