@@ -108,7 +108,7 @@ slew and capacitance misses sit on detoured or broken nets, the slack on
 detoured wires, and the routing, drc and lvs items where the markers stand.
 
 The project's own checks (full-2 and full-3)
------------------------------------------
+--------------------------------------------
 
 ::
 
