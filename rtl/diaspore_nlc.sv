@@ -119,7 +119,7 @@ module diaspore_nlc #(
   logic [3:0] buffer_select;
   logic [3:0] buffer_write;
   logic [4*9-1:0] buffer_address;
-  logic [2*32-1:0] buffer_write_data;
+  logic [31:0] buffer_write_data;
   logic [4*32-1:0] buffer_read_data;
   logic profile_close;
   logic [1:0] close_chan;
@@ -167,7 +167,7 @@ module diaspore_nlc #(
     .select(buffer_select[0]),
     .write(buffer_write[0]),
     .address(buffer_address[8:0]),
-    .write_data(buffer_write_data[31:0]),
+    .write_data(buffer_write_data),
     .read_data(buffer_read_data[31:0])
   );
 
@@ -176,7 +176,7 @@ module diaspore_nlc #(
     .select(buffer_select[1]),
     .write(buffer_write[1]),
     .address(buffer_address[17:9]),
-    .write_data(buffer_write_data[31:0]),
+    .write_data(buffer_write_data),
     .read_data(buffer_read_data[63:32])
   );
 
@@ -185,7 +185,7 @@ module diaspore_nlc #(
     .select(buffer_select[2]),
     .write(buffer_write[2]),
     .address(buffer_address[26:18]),
-    .write_data(buffer_write_data[63:32]),
+    .write_data(buffer_write_data),
     .read_data(buffer_read_data[95:64])
   );
 
@@ -194,7 +194,7 @@ module diaspore_nlc #(
     .select(buffer_select[3]),
     .write(buffer_write[3]),
     .address(buffer_address[35:27]),
-    .write_data(buffer_write_data[63:32]),
+    .write_data(buffer_write_data),
     .read_data(buffer_read_data[127:96])
   );
 

@@ -32,7 +32,7 @@ module nlc_input (
   output logic [3:0] buffer_select,
   output logic [3:0] buffer_write,
   output logic [4*9-1:0] buffer_address,
-  output logic [2*32-1:0] buffer_write_data,
+  output logic [31:0] buffer_write_data,
 
   output logic profile_close,
   output logic [1:0] close_chan,
@@ -263,7 +263,6 @@ module nlc_input (
 
   // Buffer macro ports
   logic [8:0] macro_address [4];
-  logic [31:0] half_data [2];
 
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     logic read_here;
@@ -291,16 +290,15 @@ module nlc_input (
     assign buffer_address[9*macro +: 9] = macro_address[macro];
   end
 
-  for (genvar half = 0; half < 2; half++) begin : g_half
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        half_data[half] <= '0;
-      end else if (accept && write_half == 1'(half)) begin
-        half_data[half] <= head_data;
-      end
+  // One write bus serves all four macros: a cycle accepts at most one bin, and only the
+  // macro whose write strobe is set takes the data. Its wires run once along the strip,
+  // where a bus for each half crossed the stretch between the halves twice.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_write_data <= '0;
+    end else if (accept) begin
+      buffer_write_data <= head_data;
     end
-
-    assign buffer_write_data[32*half +: 32] = half_data[half];
   end
 
 endmodule
