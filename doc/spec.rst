@@ -16,14 +16,17 @@ eight 512x32 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``).
 
 The RTL was frozen at the state of commit 6fffa67 (``rtl/``, 14 files), and an
 RTL change needs a reason from a report, a review or a failing test, and the
-run record that gives it. Three changes have been made since. In 977b0e3 the
+run record that gives it. Four changes have been made since. In 977b0e3 the
 sequencer registers the link events before it counts BUSY, since a placement
 missed setup by 0.60 ns from ``in_valid`` into ``u_seq/busy`` (run
 ``grid-1b``), and each SRAM's unused port-1 clock is held low instead of
 taking ``clk``, so that it is no sink of the clock tree. In acd5eaf the skid
 buffer's entries load whenever ``in_ready`` is high, since global routing
 missed setup by 1.224 ns from ``in_valid`` through their 70 enables (run
-``full-4``).
+``full-4``). In 836ea33 the input stage drives one write-data bus to
+all four buffer macros instead of one for each ping-pong half: a cycle accepts
+at most one bin and only the macro with its write strobe set takes the data,
+while both buses crossed the busiest stretch of the channel (run ``place-8``).
 
 Operation
 ---------
@@ -690,7 +693,12 @@ The output gap is about 170 by 417 um, about 61,000 um2 inside the halos. The
 output FIFO and the final sum together need about 44,000 um2, which would fill
 it to about 80% after the clock tree and repair, so only the final sum and the
 output registers go into the gap, and the FIFO sits in the channel at its
-mouth.
+mouth. Run ``place-8`` measured the two units at 34,300 um2 (8 lanes) and
+moved them whole into the south stub after global placement: at 48% of the
+stub its mouth held about 4,000 congested global-route tiles, against about
+300 with the units left where the global placer puts them, under the stubs'
+density cap. The input stage stays beside the register file and the detector,
+to which it has 142 and 152 nets.
 
 Macros, pins, halos and blockages are placed by scripts that find them by
 name. The final compressor sits where the two halves of the product-sum chain

@@ -71,17 +71,15 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(NLC_FLOW)/place_start.tcl
 # At a cap of 30% tile 1 put 1,253 cells of its compressor into the north stub of the
 # middle gap, whose mouth then held the worst of the router's markers (run route-2).
 export PRE_GLOBAL_PLACE_TCL = $(NLC_FLOW)/stub_density.tcl
+# Moving whole units into the stubs after global placement did not help (run place-8,
+# flow of 836ea33): the input stage's links to the register file and the detector
+# then crossed tiles 0 and 1, and the final sum and output stage at 48% of the south
+# stub left about 4,000 congested tiles at its mouth in global routing.
 export NLC_STUB_DENSITY ?= 15
-# The final sum and the output stage move into the south stub after global placement
-# (flow/stub_units.tcl). The input stage and the sequencer stay in the channel: from
-# the north stub their links to the register file and the detector in the west (142
-# and 152 nets) crossed the busiest stretch of the channel (run place-8).
-export NLC_NORTH_STUB_UNITS ?=
-export NLC_SOUTH_STUB_UNITS ?= u_sum u_output
 export PRE_IO_PLACEMENT_TCL = $(NLC_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(NLC_FLOW)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(NLC_FLOW)/detail_place.tcl
-export POST_DETAIL_PLACE_TCL = $(NLC_FLOW)/placed.tcl
+export POST_DETAIL_PLACE_TCL = $(NLC_FLOW)/place_report.tcl
 # The detailed router's markers gathered where the placer had packed the lanes to its
 # target of 0.60 (run route-1). A target of 0.50 spreads the cells nearly evenly over
 # the channel and the west band. Routability mode is off, since it inflated cells and

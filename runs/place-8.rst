@@ -1,0 +1,152 @@
+place-8: east-west demand across the channel, and units moved into the gaps
+===========================================================================
+
+Full-3 and full-4 left most of their router markers in the west half of the
+channel. Full-3's markers, counted in 100 um columns from its router report
+(which lists 20,110 of its 39,758), lie mostly between x = 600 and 1,700 um: over
+tiles 0 and 1. The east half, over tiles 2 and 3, held about a sixth of them,
+although the cells there stand at the same density (0.55 to 0.63 of the area
+in every 300 um column of the channel, full-5's placement).
+
+Demand across a cut
+-------------------
+
+Where the macros stand above and below, every net with pins on both sides of a
+vertical cut must cross the channel's 252 um there, on met1 or met3.
+``scripts/cut_demand.tcl`` counts those nets for cuts every 50 um, split into
+nets whose cells all belong to one tile (tile) and all others (link). The count
+is a lower bound of the tracks that a cut needs.
+
+===================== =============== =============== ===============
+Cut (um from die)     full-3          full-5          note
+===================== =============== =============== ===============
+810 (tile 0)          401 + 295       387 + 298       west half
+1,460 (tile 1)        458 + 258       443 + 273
+1,560 (tile 1)        529 + 249       528 + 261
+2,410 (tile 2)        453 + 124       455 + 125       east half
+2,810 (tile 3)        322 + 54        327 + 56
+worst outside the     778             789
+middle gap
+cuts over 650         14              16
+===================== =============== =============== ===============
+
+(tile + link; cuts inside the middle gap, where the stubs add the core's full
+height, are left out of the last two rows.)
+
+The tiles' own nets are alike on both halves (400 to 530 at a tile's middle).
+The difference is the links: 250 to 300 nets across tiles 0 and 1 against
+fewer than 130 across tiles 2 and 3. At 1,460 um in full-5 they are, traced
+back through the repair buffers to the net that drives them: the template write
+bus (41), the CORDIC's coefficients (37), the detector's bins to and from the
+input stage (32), the sequencer's buffer read data and control (42), the buffer
+write data and addresses (39), the output stage (21), the reset (13), the step
+index (11) and the input link (12). The input stage sits at x = 950 to 1,750
+um, between the register file and detector in the west and the buffer macros,
+and the sequencer beside it.
+
+Full-3's routed layout (round 4, from its DEF) shows what that costs: distinct
+met1 and met3 tracks used by wires across the cut, inside the channel:
+
+========= ============ ============
+Cut (um)  met1 tracks  met3 tracks
+========= ============ ============
+700       399          288
+900       349          316
+1,600     374          290
+2,300     324          305
+2,700     211          138
+========= ============ ============
+
+The channel has 370 met3 tracks and about 610 met1 tracks between the rails,
+of which the cells' pins take a large share. At the west cuts met3 is 78 to
+85% full and met1 carries 350 to 400 wires among the pins, where the markers
+are; at 2,700 um the route has room.
+
+Units moved into the gaps
+-------------------------
+
+The stubs of the middle gap held about 12,000 um2 of cells under their 15% cap
+(full-5). The trials moved whole units there after global placement, from
+full-5's netlist and floorplan (flow/stub_units.tcl). The global placer's own
+regions could not do it: with a region for each stub it kept the regions'
+overflow at 3.40 from the first iteration (it counted the stub's area as
+-49% utilized) and stopped with GPL-0307.
+
+============ ============================ ========= =========== ==========
+Trial        moved                        placed    worst cut   cuts over
+                                          WNS (ns)                650
+============ ============================ ========= =========== ==========
+full-5       none                         -0.144    789         16
+p8a          north: input, sequencer;     +0.364    1,146       29
+             south: final sum, output
+p8b          north: input;                -0.838    1,082       29
+             south: final sum, output
+p8c          as p8a, and detector,        not       not         not
+             CORDIC, register file into   reached   reached     reached
+             the west band (66.3%)
+p8d          south: final sum, output;    -4.262    2,442       26
+             tile cells into their slots
+============ ============================ ========= =========== ==========
+
+In the north stub the input stage's links to the register file (142 nets, the
+four channels' thresholds) and to the detector (152) crossed all of tiles 0
+and 1: the links at 810 um rose from 298 to 473 and at 1,460 um from 273 to
+578. The input stage belongs beside the register file and the detector, and
+stays in the channel. In p8c the detailed placer crashed (signal 11 in its
+padding check) with the west band as a region. In p8d every tile cell outside
+its slot (its macro and half of each gap beside it) moved to the slot's nearer
+end: 9,209 cells moved, tiles 2 and 3 were cut apart at their shared boundary
+(1,760 tile nets across 2,610 um) and setup fell to -4.262 ns; tiles
+interleave at their boundaries by design, since their partial sums chain
+there.
+
+One write bus
+-------------
+
+The two buffer write buses (one for each ping-pong half, 32 bits each) both
+crossed the stretch between the input stage and the buffer macros east of it.
+A cycle accepts at most one bin and only the macro whose write strobe is set
+takes the data, so one bus serves all four macros (836ea33; bench 16 of 16,
+mutants and coverage passed in ``signoff run --only
+lock,design,bench,mutants,coverage``, four-state reset 111 of 111). From 836ea33
+synthesis and floorplan ran once; the placement steps, the clock tree and
+global routing ran for p8e at 6 threads and for full-6 at 8:
+
+=============================== ============= ============= =============
+Figure                          full-5        p8e           full-6
+=============================== ============= ============= =============
+moved after global placement    none          none          final sum and
+                                                            output stage
+                                                            to the south
+                                                            stub
+start of placement              45.97%        46.12%        46.12%
+placed setup (ns)               -0.144        +0.254        -0.143
+setup after the clock tree (ns) +0.092        +0.292        -0.218
+worst cut outside the middle    789           753           754
+gap
+cuts over 650                   16            13            13
+links at 1,460 um               273           251           250
+first global route overflow     296           165           not reached
+(met1/met2/met3/met4)           (102/109/61/  (20/102/33/   
+                                24)           10)
+setup at global routing (ns)    +0.048        +0.051        not reached
+guide check                     36 guides,    19 guides,    not reached
+                                16 nets       11 nets
+=============================== ============= ============= =============
+
+p8e ran 836ea33's flow with the south stub left empty, which is the flow of
+the commit that records this run. Its first global route ended with 165 overflow,
+the lowest so far, met1 from 102 to 20. The overflowed tiles stand in two
+columns across the channel: x = 925 to 1,000 um (the west macro gap, whose
+met4 stripes' via stacks close the met3 tracks at every rail) and x = 1,550 to
+1,650 um (the east end of tile 1, where the cut demand peaks at about 750).
+After repair the guide check stopped the step: 19 guides of 11 nets lie inside
+``u_tile_1``'s and ``u_buffer_1``'s macros at those two columns, the same
+mechanism that gave full-3 its SRAM-edge faults (run ``lvs-1``). No database of
+the step was written.
+
+In full-6 the final sum and the output stage took 48% of the south stub. Its
+global route went past three rounds of 30 congestion iterations with 4,130 to
+4,546 congested tiles, nearly all in the stub and at its mouth (x = 1,600 to
+1,950 um, y = 250 to 450 um), against 125 to 306 in p8e, and was stopped. The
+south stub is not used.
