@@ -67,7 +67,8 @@ Units moved into the gaps
 
 The stubs of the middle gap held about 12,000 um2 of cells under their 15% cap
 (full-5). The trials moved whole units there after global placement, from
-full-5's netlist and floorplan (flow/stub_units.tcl). The global placer's own
+full-5's netlist and floorplan (``flow/stub_units.tcl`` of 836ea33, since
+removed). The global placer's own
 regions could not do it: with a region for each stub it kept the regions'
 overflow at 3.40 from the first iteration (it counted the stub's area as
 -49% utilized) and stopped with GPL-0307.
