@@ -732,6 +732,11 @@ with the kit's pitch a stripe crossed every second routing tile. The channel's
 east-west wires have only met1 and met3, so every one of them had to pass those
 narrow columns. With the channel left to its rails, global routing on the same
 clock-tree database fell from 379 to 38 overflowed edges (run ``grid-2``).
+A route that still ends with overflow may leave guides inside an SRAM, whose
+tiles have no capacity, and the detailed router then draws wires through the
+SRAM's metal (run ``lvs-1``), so the global-route step stops the flow on any
+guide that lies wholly inside a macro on a layer the macro obstructs
+(``flow/guide_check.tcl``).
 
 The rails then carry the channel's current to the nearest column, over at
 most about 700 um. The standard cells take 45.8 mW of the 127.2 mW measured in
@@ -741,7 +746,9 @@ rail. Taking the lanes at three times that, a met1 rail of 0.48 um
 about 3.1 mV at its middle, and carries about 70 uA at each end, far below
 met1's 1.3 mA limit for that width and the 0.29 mA of a single via1 cut. With met5 and the columns, the
 trial solved 0.80% of drop (14.4 mV at 99 mW of default activity) against 0.44%
-for the kit's pitch (run ``grid-2``), which leaves most of the 3% budget.
+for the kit's pitch (run ``grid-2``), which leaves most of the 3% budget. On
+p8e's placement in the present outline the same solver gives 1.52% (27.4 mV,
+run ``place-8``).
 
 The met5 share is small. Take 1.6 um straps at the kit's 27.2 um pitch. Each
 net then has about 39 straps along the strip, each 2,014 squares of

@@ -62,13 +62,22 @@ ci-1            bb97cce    CI                   n/a       n/a       n/a       n/
 views-1         82c6f7b    views of full-3      n/a       n/a       n/a       n/a        n/a   Liberty arcs with the derates,
                                                                                                within 15 ps of the block's
                                                                                                timing (0.89 ns before)
+place-8         acd5eaf    detailed placement   +0.364    0.00      +0.052    not routed n/a   units into the stubs (p8a-p8d):
+                (trials)                                                                       worst cut 789 to 1,082-2,442
+                                                                                               nets, not taken
+p8e             836ea33    global routing,      +0.051    0.00      +0.052    165        n/a   one buffer write bus; stopped
+                           stopped by the guide                                                by 19 guides inside two SRAMs
+                           check
+full-6          836ea33    global routing,      -0.218    -0.59     +0.051    not        n/a   final sum and output in the
+                           stopped                                            reached          south stub: about 4,000
+                                                                                               congested tiles at its mouth
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
 (which also covers place-4), ``place-6.rst``, ``place-7.rst``, ``cts-1.rst``,
 ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``full-1.rst``,
-``full-2.rst`` (full-2 and full-3), ``grid-1.rst``, ``grid-2.rst``, ``full-4.rst`` (full-4 and full-5), ``grid-3.rst``, ``lvs-1.rst``, ``ci-1.rst`` and
-``views-1.rst``. The run
+``full-2.rst`` (full-2 and full-3), ``grid-1.rst``, ``grid-2.rst``, ``full-4.rst`` (full-4 and full-5), ``grid-3.rst``, ``lvs-1.rst``, ``ci-1.rst``,
+``views-1.rst`` and ``place-8.rst`` (place-8, p8e and full-6). The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures
@@ -115,3 +124,9 @@ Each of the project's own checks was run once on a bad input:
 * ``scripts/block_arcs.tcl`` with an SDC view that has no port delays: "no pin
   time in the report of setup from in_valid", exit 1. ``scripts/view_arcs.tcl``
   with a line of four fields: "unreadable line", exit 1, no table.
+* ``flow/guide_check.tcl`` (after global routing) on full-3's and full-5's
+  global-route databases: 50 guides of 24 nets and 36 guides of 16 nets inside
+  SRAMs on an obstructed layer, "guide check: ... lie inside macros", exit 1;
+  in the flow it stopped p8e's global-route step (19 guides, 11 nets).
+* ``scripts/cut_demand.tcl`` without ``NLC_DB``: "cut_demand: NLC_DB is not
+  set", exit 2.

@@ -151,3 +151,41 @@ global route went past three rounds of 30 congestion iterations with 4,130 to
 4,546 congested tiles, nearly all in the stub and at its mouth (x = 1,600 to
 1,950 um, y = 250 to 450 um), against 125 to 306 in p8e, and was stopped. The
 south stub is not used.
+
+Congestion map and the grid on p8e
+----------------------------------
+
+``scripts/grid_trial.tcl`` (4 threads, OpenROAD's default switching activity,
+typical corner) routed p8e's clock-tree database once with its grid kept and
+once with the macro gaps' stripes taken off the channel and two feed pairs in
+each tile (``NLC_GRID_TILE_FEEDS = 2``, as in run grid-3):
+
+=============================== ================= =================
+Figure                          grid kept         two feeds a tile
+=============================== ================= =================
+overflow, one plain route       169               137
+met1, met2, met3, met4          31, 102, 24, 12   10, 90, 28, 9
+static drop, VDD and VSS        27.4 and 27.3 mV  36.1 and 37.0 mV
+                                (1.52%)           (2.06%)
+=============================== ================= =================
+
+The map of the kept grid (``runs/congestion_p8e.png``) shows the channel
+saturated from the west band to the middle gap and lighter over tiles 2 and 3,
+as the cut counts predict. Taking the stripes off the channel removes 32
+overflowed edges for 0.5 points of drop, so the demand, not the grid, holds the
+overflow. The drop of the kept grid, 1.52% on this placement, is the first
+measurement of the present grid on the present outline; the 0.80% of run
+grid-2 came from full-3's database.
+
+What the demand leaves
+----------------------
+
+Over tiles 0 and 1 the cut needs 700 to 750 nets, of which 250 to 300 are
+links. Each of the remaining links is a broadcast or a bus between the west
+units and the tiles or buffer macros: the template write bus and the CORDIC's
+coefficients alone are 78 nets across every cut from the west band to tile 3,
+and the buffer read data of B2 and B3 run to the sequencer over tile 1. Fewer
+link nets need an RTL change (for example one bus for template writes and
+coefficients, which both come from the west band and reach every tile) or a
+floorplan that puts the west units nearer the middle; both change the plan and
+are not made here.

@@ -26,14 +26,22 @@ seven checks that all follow from a detailed route bounded to rounds 0 to 4
 Since then the channel between the macro rows has lost its own met4 stripes,
 whose via stacks cut its met3 tracks (`runs/grid-2.rst`), the outline starts
 at 46% in a smaller die, the skid buffer and BUSY keep the late link inputs off
-wide enables, and each SRAM's unused port-1 clock is held low. Run `full-4`
-took all but the skid-buffer change through global routing and two rounds of
-detailed routing (`runs/full-4.rst`): overflow fell from 392 to 268 and the
-router's markers by 12 to 13%, nearly all on met3, while met1, where the cells'
-pins are, still holds about 77,000 of them. Run `full-5` repeats it with the
-skid-buffer change: 296 overflow in the first global route, and setup met at
-global routing (+0.048 ns, hold +0.051 ns), with detailed routing still going
-at this commit.
+wide enables, each SRAM's unused port-1 clock is held low, and one buffer
+write bus serves all four buffer macros. Run `full-4` took the grid and
+outline through two rounds of detailed routing (`runs/full-4.rst`): overflow
+fell from 392 to 268 and the router's markers by 12 to 13%, while met1, where
+the cells' pins are, still holds about 77,000 of them. Run `place-8`
+(`runs/place-8.rst`) counted the nets across vertical cuts of the channel: over
+tiles 0 and 1 they reach 700 to 790 against about 450 to 640 over tiles 2 and
+3, because 250 to 300 links between the west units, the buffer macros and the
+tiles cross there, and that is where the overflow and the markers stand. Its
+run `p8e` (836ea33, the flow of this commit) ended the first global route with
+165 overflow (296 in full-5) and met setup at global routing (+0.051 ns, hold
++0.052 ns), and then the new guide check stopped the flow: 19 guides of 11
+nets lie inside two SRAMs, the cause of full-3's SRAM-edge faults
+(`runs/lvs-1.rst`). Moving whole units into the middle gap's stubs made it
+worse and is not used. Until global routing leaves no guide inside an SRAM,
+`make signoff` stops at the global-route step.
 The routed sign-off figures below are still `full-3`'s.
 
 | Target | Specification | Measured | Run |
@@ -48,9 +56,9 @@ The routed sign-off figures below are still `full-3`'s.
 | Clock slew | 150 ps at the typical corner | 155.96 ps on 24 of 5,968 pins | full-3 |
 | Power | reported | 127.2 mW on the bench workload | full-3 |
 | Static IR drop | 3% per rail | 0.48% (8.66 mV) at the typical corner | full-3 |
-| Cells | about 38,000 planned, corrected to 84,000 | 83,860 after synthesis | full-3 |
+| Cells | about 38,000 planned, corrected to 84,000 | 84,297 after synthesis (83,860 in full-3) | p8e |
 | SRAMs | eight 512x32 | 8 (`LANES` = 8) | full-3 |
-| Starting utilization | 46% | 45.97% (core 3259.56 x 1085.28 um) | full-4 |
+| Starting utilization | 46% | 46.12% (core 3259.56 x 1085.28 um) | p8e |
 | Die area | at most 3,688,000 um2 | 3,684,396 um2 (3279.80 x 1123.36 um) | full-4 |
 | Latency, first bin in to first bin out | at most 1,400 cycles | 1,331 | bench workload |
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
@@ -59,15 +67,15 @@ The routed sign-off figures below are still `full-3`'s.
 | Skew within `clk` | 0.7 ns | 0.999 ns on the routed database (0.529 ns with placement parasitics) | full-2 |
 | Insertion delay of `clk` | 3.5 ns | 4.141 ns on the routed database (3.176 ns with placement parasitics) | full-2 |
 | Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have 206.3 um of wire below met3 away from pins | full-2 |
-| Global-route overflow | none before detailed routing | 268 (392 in full-3) | full-4 |
-| Setup at global routing | slack at least 0 | +0.048 ns, hold +0.051 ns (full-4: -1.224 ns from `in_valid` into the skid buffer's entries, fixed in acd5eaf) | full-5 |
+| Global-route overflow | none before detailed routing | 165 in the first route (296 in full-5, 392 in full-3); the guide check then stops the flow on 19 guides inside two SRAMs | p8e |
+| Setup at global routing | slack at least 0 | +0.051 ns, hold +0.052 ns (full-4: -1.224 ns from `in_valid` into the skid buffer's entries, fixed in acd5eaf) | p8e |
 | Scan shift, every chain | passes | 8 of 8 chains of the final netlist (839 to 840 flops on `clk`, 90 on `rclk`) | full-2 |
 | Four-state reset, Icarus | no control output unknown | 111 of 111 checks | full-2 |
 
 Figures of `full-2` come from the flow of 154dece, those of `full-3` and
 `grid-1` from 3896a36, which has the same flow, those of `full-5` from
-acd5eaf and those of `full-4` from
-18be0d5. Mutant and coverage figures are from `signoff run --only
+acd5eaf, those of `full-4` from 18be0d5 and those of `p8e` from 836ea33 with
+the south stub left empty, which is the flow of 41c73a4 and later. Mutant and coverage figures are from `signoff run --only
 coverage,mutants` on the bench of 747a166. Every SRAM timing figure
 rests on the typical-only SRAM view, so it is an estimate. Runs and their
 records are in `runs/`.
@@ -78,7 +86,8 @@ cases of the second plan review (`doc/design_review.rst`, S1 to S5), the
 first full pass (scan, clock tree, routing, GDS, views, the complete sign-off
 run, the own checks, `make signoff` from a clean checkout), the outline at
 46% starting utilization within the die goal, the bench's random runs that
-could hang, and hand-off views whose Liberty arcs carry the derates. Open:
+could hang, hand-off views whose Liberty arcs carry the derates, and a
+global-route check that stops the flow on guides inside an SRAM. Open:
 global routing without overflow, detailed routing to no markers, and with it
 antenna repair, the timing ECO on the routed database, DRC, LVS and the
 clock targets, and release 1.0. Known items:
@@ -89,10 +98,15 @@ clock targets, and release 1.0. Known items:
   most markers now stand on met1 among the cells' pins. The flow no longer
   bounds the router's rounds (`NLC_DRT_END_ITER`), and routing to the end does
   not yet fit in a session.
-- Global routing ends with 268 overflow in full-4, in the two columns where
-  the macro gaps' stripes and pins cross the channel. Taking those stripes off
-  the channel left 193 but more than doubled the static drop
-  (`runs/grid-3.rst`), so they stay.
+- Global routing ends with 165 overflow in p8e's first route, in two columns
+  across the channel (the west macro gap and the east end of tile 1), and the
+  guide check (`flow/guide_check.tcl`) stops the flow on the guides that the
+  route leaves inside two SRAMs. Over tiles 0 and 1 the nets across a cut of
+  the channel reach 700 to 790, 250 to 300 of them links between the west
+  units, the buffer macros and the tiles (`runs/place-8.rst`,
+  `runs/congestion_p8e.png`). The grid, the outline, units moved into the
+  stubs and one buffer write bus have been tried; fewer links need an RTL or
+  floorplan change to the plan.
 - Antenna repair and the timing ECO run only on a route without markers,
   because one antenna round on the unfinished route raised the markers from
   102,123 to 252,770 (`runs/full-1.rst`).
@@ -102,9 +116,10 @@ clock targets, and release 1.0. Known items:
 - The routed clock tree misses both clock targets and the trunk rule,
   against estimates that met them after the tree was built. Only the SRAMs'
   port-1 clock pins were taken off the tree; the causes were not traced.
-- The static drop of the new grid has been solved only in trials (0.80% with
-  OpenROAD's default activity, `runs/grid-2.rst`); signoff's ir and grid
-  checks have not yet run on it.
+- The static drop of the present grid has been solved only in trials: 1.52%
+  on p8e's placement with OpenROAD's default activity (`runs/place-8.rst`;
+  0.80% on full-3's database in grid-2); signoff's ir and grid checks have
+  not yet run on it.
 - The requirements estimate about 38,000 cells and the locked limits plan
   76,000; the specification corrects the planned size to 84,000
   (`runs/synth-lanes.rst`).
