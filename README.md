@@ -120,6 +120,9 @@ clock targets, and release 1.0. Known items:
   on p8e's placement with OpenROAD's default activity (`runs/place-8.rst`;
   0.80% on full-3's database in grid-2); signoff's ir and grid checks have
   not yet run on it.
+- `make ci` took 1,727 s on a clean clone of 0de7560 with an empty `HOME`,
+  beside other layout runs, against the aim of 20 minutes. Global placement
+  alone takes 17 to 19 minutes of it (`runs/ci-1.rst`).
 - The requirements estimate about 38,000 cells and the locked limits plan
   76,000; the specification corrects the planned size to 84,000
   (`runs/synth-lanes.rst`).
