@@ -869,7 +869,8 @@ framing         early, late and missing ``in_last``, thresholds per channel, mid
                 changes of ``in_chan``, ENABLE and thresholds
 stall           output stalls of one cycle, many cycles and longer than a profile, and the
                 stall cases of the second review
-registers       every register, sticky bits, template and gain loads and dropped writes
+registers       every register, sticky bits, template and gain loads, dropped writes, and
+                template writes paced to meet the coefficients of disabled profiles
 reset_clk       ``rst_n`` alone at several offsets in mid-traffic and during template
                 writes, and an access in the first cycle after it
 reset_reg       ``rrst_n`` alone in mid-traffic and in each ``rclk`` cycle of an access
