@@ -189,3 +189,49 @@ link nets need an RTL change (for example one bus for template writes and
 coefficients, which both come from the west band and reach every tile) or a
 floorplan that puts the west units nearer the middle; both change the plan and
 are not made here.
+
+full-7: one bus for coefficients and template writes
+----------------------------------------------------
+
+Branch ``west-bus-trial`` (69bfc3b) puts coefficients and template writes on
+one registered bus from the west band to the tiles: 43 wires where the two
+buses had 78. A template write that meets a coefficient goes one cycle later.
+Signoff's mutant 10 (the held write lost) survived the bench at first; a
+scenario in the ``registers`` run that writes templates while the CORDIC
+delivers the coefficients of back-to-back disabled profiles now catches it
+(a6b4fcf: bench 16 of 16, mutants 30 of 30, control 17 of 20). The control
+survivors are 92 and 100, as before, and 105, the bus valid's reset value
+stuck at 1, whose one extra delivery after reset writes lane 0's coefficient
+with its reset value. Run full-7 took 69bfc3b through global routing at 8
+threads:
+
+=============================== ============= =============
+Figure                          p8e           full-7
+=============================== ============= =============
+cells after synthesis           84,297        84,678
+start of placement              528,972 um2   531,500 um2
+core (um)                       3259.56 x     3266.46 x
+                                1085.28       1085.28
+die                             3,684,396 um2 3,692,147 um2
+placed setup (ns)               +0.254        +0.983
+setup after the clock tree (ns) +0.292        +0.664
+first route overflow            165           181
+met1, met2, met3, met4          20, 102,      5, 100,
+                                33, 10        22, 54
+first route demand              519,999       500,667
+congested tiles after repair    314           249
+(horizontal, vertical)          (156, 158)    (94, 155)
+setup at global routing (ns)    +0.051        -0.024
+guide check                     19 guides,    21 guides,
+                                11 nets       5 nets
+=============================== ============= =============
+
+East-west overflow fell by half and the route's demand by 3.7%, while met4
+overflow rose (the clock taps and the template macro's west pins near the
+west band, where the guides inside ``u_tile_0``'s macro now stand, at x = 220
+to 255 um, y = 283 to 352 um). The bus registers raised the cell area at the
+start of placement, so the outline script took the next core width and the
+die misses the goal of 3,688,000 um2 by 4,147 um2. The change therefore stays
+on its branch. Driving the shared bus from the sources' own registers through
+a multiplexer, with only the held write registered, would keep the wires and
+drop the 41 bus registers; it has not been written or run.

@@ -40,8 +40,11 @@ run `p8e` (836ea33, the flow of this commit) ended the first global route with
 +0.052 ns), and then the new guide check stopped the flow: 19 guides of 11
 nets lie inside two SRAMs, the cause of full-3's SRAM-edge faults
 (`runs/lvs-1.rst`). Moving whole units into the middle gap's stubs made it
-worse and is not used. Until global routing leaves no guide inside an SRAM,
-`make signoff` stops at the global-route step.
+worse and is not used. Run `full-7` put coefficients and template writes on
+one bus (branch `west-bus-trial`): east-west overflow fell by half and setup
+rose to +0.664 ns after the clock tree, but the bus registers made the die
+3,692,147 um2, over the goal, so it is not merged. Until global routing leaves
+no guide inside an SRAM, `make signoff` stops at the global-route step.
 The routed sign-off figures below are still `full-3`'s.
 
 | Target | Specification | Measured | Run |
