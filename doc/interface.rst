@@ -199,6 +199,10 @@ or resource.
        never meet the write. The CORDIC may read a gain entry for a disabled
        profile in the same cycle, and since that coefficient is never used,
        the order is free.
+   * - TEMPLATE write while the CORDIC delivers a coefficient of a disabled
+       profile
+     - Both are carried out. The write reaches the template macros one cycle
+       later than it would alone, with its own address and data.
    * - THRESHn or CTRL write and the bin 0 of a profile
      - The new value applies to the profile when ``reg_ack`` rose before its
        bin 0 was transferred, and does not apply when ``reg_req`` rose after

@@ -384,6 +384,16 @@ each coefficient at most 36 cycles after it started the entry. An empty
 entry takes the same time and delivers an inactive lane. The gain table is
 read once for each entry, between the passes.
 
+Coefficients and template writes reach the tiles on one registered bus from
+the west band. A coefficient goes out on it one cycle after the CORDIC
+delivers it, and a template write one cycle after the register file issues
+it. When both come in the same cycle, the coefficient goes first and the
+template write follows one cycle later, with the same address and data. A
+template write is taken only while ENABLE and BUSY are clear, but the CORDIC
+also works on the snapshot of a disabled profile, so a template write during
+a disabled profile can meet a coefficient. No write may be lost or changed
+then.
+
 Lanes and template reads
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -859,7 +869,8 @@ framing         early, late and missing ``in_last``, thresholds per channel, mid
                 changes of ``in_chan``, ENABLE and thresholds
 stall           output stalls of one cycle, many cycles and longer than a profile, and the
                 stall cases of the second review
-registers       every register, sticky bits, template and gain loads and dropped writes
+registers       every register, sticky bits, template and gain loads, dropped writes, and
+                template writes paced to meet the coefficients of disabled profiles
 reset_clk       ``rst_n`` alone at several offsets in mid-traffic and during template
                 writes, and an access in the first cycle after it
 reset_reg       ``rrst_n`` alone in mid-traffic and in each ``rclk`` cycle of an access

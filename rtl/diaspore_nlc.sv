@@ -246,6 +246,41 @@ module diaspore_nlc #(
     .busy(cordic_busy)
   );
 
+  // West bus
+  // Template writes from the register file and coefficients from the CORDIC both leave
+  // the west band for every tile. They share one registered bus: a coefficient goes out
+  // the cycle after the CORDIC delivers it, and a template write the cycle after its
+  // strobe, or one cycle later when a coefficient takes that cycle. Each source holds
+  // its data for many cycles between events (a coefficient every 36 cycles, a template
+  // write per register-port handshake), so a held write still finds its data. Two
+  // buses of 41 and 35 wires crossed every cut of the channel (run place-8).
+  logic west_coef;
+  logic west_tmpl;
+  logic tmpl_held;
+  logic [8:0] west_tag;
+  logic [31:0] west_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      west_coef <= 1'b0;
+      west_tmpl <= 1'b0;
+      tmpl_held <= 1'b0;
+      west_tag <= '0;
+      west_data <= '0;
+    end else begin
+      west_coef <= coef_valid;
+      west_tmpl <= !coef_valid && (tmpl_write || tmpl_held);
+      tmpl_held <= coef_valid && (tmpl_write || tmpl_held);
+      if (coef_valid) begin
+        west_tag <= 9'(coef_lane);
+        west_data <= {coef_re, coef_im};
+      end else if (tmpl_write || tmpl_held) begin
+        west_tag <= tmpl_address;
+        west_data <= tmpl_data;
+      end
+    end
+  end
+
   // Sequencer
   logic snap_enable;
   logic step_read;
@@ -269,8 +304,8 @@ module diaspore_nlc #(
     .snap_load(snap_load),
     .snap_allow(snap_allow),
     .snap_enable(snap_enable),
-    .coef_valid(coef_valid),
-    .coef_lane(coef_lane),
+    .coef_valid(west_coef),
+    .coef_lane(west_tag[$clog2(LANES)-1:0]),
     .cordic_busy(cordic_busy),
     .step_read(step_read),
     .step_bin(step_bin),
@@ -308,13 +343,13 @@ module diaspore_nlc #(
     .snap_enable(snap_enable),
     .snap_used(snap_used[1:0]),
     .snap_pos(snap_pos[19:0]),
-    .coef_valid(coef_valid),
-    .coef_lane(coef_lane),
-    .coef_re(coef_re),
-    .coef_im(coef_im),
-    .tmpl_write(tmpl_write),
-    .tmpl_address(tmpl_address),
-    .tmpl_data(tmpl_data),
+    .coef_valid(west_coef),
+    .coef_lane(west_tag[$clog2(LANES)-1:0]),
+    .coef_re(west_data[31:16]),
+    .coef_im(west_data[15:0]),
+    .tmpl_write(west_tmpl),
+    .tmpl_address(west_tag),
+    .tmpl_data(west_data),
     .chain_in_i('0),
     .chain_in_q('0),
     .chain_out_i(chain_i[0]),
@@ -332,13 +367,13 @@ module diaspore_nlc #(
     .snap_enable(snap_enable),
     .snap_used(snap_used[3:2]),
     .snap_pos(snap_pos[39:20]),
-    .coef_valid(coef_valid),
-    .coef_lane(coef_lane),
-    .coef_re(coef_re),
-    .coef_im(coef_im),
-    .tmpl_write(tmpl_write),
-    .tmpl_address(tmpl_address),
-    .tmpl_data(tmpl_data),
+    .coef_valid(west_coef),
+    .coef_lane(west_tag[$clog2(LANES)-1:0]),
+    .coef_re(west_data[31:16]),
+    .coef_im(west_data[15:0]),
+    .tmpl_write(west_tmpl),
+    .tmpl_address(west_tag),
+    .tmpl_data(west_data),
     .chain_in_i(chain_i[0]),
     .chain_in_q(chain_q[0]),
     .chain_out_i(chain_i[1]),
@@ -356,13 +391,13 @@ module diaspore_nlc #(
     .snap_enable(snap_enable),
     .snap_used(snap_used[5:4]),
     .snap_pos(snap_pos[59:40]),
-    .coef_valid(coef_valid),
-    .coef_lane(coef_lane),
-    .coef_re(coef_re),
-    .coef_im(coef_im),
-    .tmpl_write(tmpl_write),
-    .tmpl_address(tmpl_address),
-    .tmpl_data(tmpl_data),
+    .coef_valid(west_coef),
+    .coef_lane(west_tag[$clog2(LANES)-1:0]),
+    .coef_re(west_data[31:16]),
+    .coef_im(west_data[15:0]),
+    .tmpl_write(west_tmpl),
+    .tmpl_address(west_tag),
+    .tmpl_data(west_data),
     .chain_in_i(right_in_i),
     .chain_in_q(right_in_q),
     .chain_out_i(chain_i[2]),
@@ -381,13 +416,13 @@ module diaspore_nlc #(
       .snap_enable(snap_enable),
       .snap_used(snap_used[7:6]),
       .snap_pos(snap_pos[79:60]),
-      .coef_valid(coef_valid),
-      .coef_lane(coef_lane),
-      .coef_re(coef_re),
-      .coef_im(coef_im),
-      .tmpl_write(tmpl_write),
-      .tmpl_address(tmpl_address),
-      .tmpl_data(tmpl_data),
+      .coef_valid(west_coef),
+      .coef_lane(west_tag[$clog2(LANES)-1:0]),
+      .coef_re(west_data[31:16]),
+      .coef_im(west_data[15:0]),
+      .tmpl_write(west_tmpl),
+      .tmpl_address(west_tag),
+      .tmpl_data(west_data),
       .chain_in_i('0),
       .chain_in_q('0),
       .chain_out_i(chain_i[TILES-1]),

@@ -1653,6 +1653,36 @@ module diaspore_nlc_tb;
     finish_run(36);
   endtask
 
+  // Template writes paced against the coefficients of disabled profiles, which the CORDIC still
+  // works through. Back-to-back profiles close 1,024 cycles apart, so each close moves one clk
+  // cycle against rclk. A write every 11 rclk cycles steps across the 36-cycle coefficient
+  // spacing, and the runs start 0, 3, 6 or 9 rclk cycles after a close, so that some write lands
+  // on a coefficient at every phase between the clocks.
+  task automatic template_behind_coefficients(int set);
+    localparam int RUNS = 12;
+    localparam int RUN_WRITES = 12;
+    localparam int WRITE_SPACING = 11;
+    int delays [RUNS] = '{0, 0, 0, 3, 3, 3, 6, 6, 6, 9, 9, 9};
+    int closed = profiles_in;
+    int word = 0;
+
+    for (int n = 0; n < RUNS; n++)
+      send(w_profile(n), 2'(n));
+
+    for (int n = 0; n < RUNS; n++) begin
+      wait_profiles_in(closed + n + 1);
+      repeat (delays[n] + 1) @(posedge rclk);
+      for (int k = 0; k < RUN_WRITES; k++) begin
+        fork
+          reg_write(ADDR_TEMPLATE + 16'(word), template_mem[set * TEMPLATE_WORDS + word]);
+          repeat (WRITE_SPACING) @(posedge rclk);
+        join
+        word++;
+      end
+    end
+    wait_all_out();
+  endtask
+
   // Every register, sticky bits, dropped writes, BUSY and both register sets
   task automatic test_registers();
     int start;
@@ -1706,8 +1736,18 @@ module diaspore_nlc_tb;
     end
     wait_all_out();
 
+    // first register set again, partly written while coefficients go out
+    set_enable(1'b0);
+    wait_not_busy();
+    load_thresholds(CHANNEL_THRESHOLD);
+    load_gains(0);
+    template_behind_coefficients(0);
+    load_template(0);
+    set_enable(1'b1);
+    if (register_set() != 0)
+      fail("register set 0 did not load");
+
     // BUSY follows a compensated profile from bin 0 to its last output bin
-    configure(0);
     check_status('0, "STATUS while idle");
     start = bin0_count;
     send(P_W0, 2'd0);
