@@ -16,7 +16,7 @@ eight 512x32 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``).
 
 The RTL was frozen at the state of commit 6fffa67 (``rtl/``, 14 files), and an
 RTL change needs a reason from a report, a review or a failing test, and the
-run record that gives it. Four changes have been made since. In 977b0e3 the
+run record that gives it. Five changes have been made since. In 977b0e3 the
 sequencer registers the link events before it counts BUSY, since a placement
 missed setup by 0.60 ns from ``in_valid`` into ``u_seq/busy`` (run
 ``grid-1b``), and each SRAM's unused port-1 clock is held low instead of
@@ -27,6 +27,10 @@ missed setup by 1.224 ns from ``in_valid`` through their 70 enables (run
 all four buffer macros instead of one for each ping-pong half: a cycle accepts
 at most one bin and only the macro with its write strobe set takes the data,
 while both buses crossed the busiest stretch of the channel (run ``place-8``).
+In 69bfc3b coefficients and template writes share one registered bus from the
+west band to the tiles (see CORDIC), since the two buses took 78 wires across
+every cut of the channel and the shared one takes 43 (runs ``place-8`` and
+``full-7``).
 
 Operation
 ---------
