@@ -384,11 +384,11 @@ each coefficient at most 36 cycles after it started the entry. An empty
 entry takes the same time and delivers an inactive lane. The gain table is
 read once for each entry, between the passes.
 
-Coefficients and template writes reach the tiles on one registered bus from
-the west band. A coefficient goes out on it one cycle after the CORDIC
-delivers it, and a template write one cycle after the register file issues
-it. When both come in the same cycle, the coefficient goes first and the
-template write follows one cycle later, with the same address and data. A
+Coefficients and template writes reach the tiles on one bus from the west
+band, driven from the CORDIC's and the register file's own registers. Each
+goes out in the cycle its source issues it. When both come in the same cycle,
+the coefficient goes first and the template write follows one cycle later,
+with the same address and data. A
 template write is taken only while ENABLE and BUSY are clear, but the CORDIC
 also works on the snapshot of a disabled profile, so a template write during
 a disabled profile can meet a coefficient. No write may be lost or changed

@@ -248,12 +248,10 @@ module diaspore_nlc #(
 
   // West bus
   // Template writes from the register file and coefficients from the CORDIC both leave
-  // the west band for every tile. They share one registered bus: a coefficient goes out
-  // the cycle after the CORDIC delivers it, and a template write the cycle after its
-  // strobe, or one cycle later when a coefficient takes that cycle. Each source holds
-  // its data for many cycles between events (a coefficient every 36 cycles, a template
-  // write per register-port handshake), so a held write still finds its data. Two
-  // buses of 41 and 35 wires crossed every cut of the channel (run place-8).
+  // the west band for every tile, so they share one bus driven from the sources' own
+  // registers. A template write that comes in the cycle of a coefficient is held and
+  // goes out in the next cycle, which never carries a coefficient (one every 36
+  // cycles), while the copied address and data stay put until the next register access.
   logic west_coef;
   logic west_tmpl;
   logic tmpl_held;
@@ -262,24 +260,16 @@ module diaspore_nlc #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      west_coef <= 1'b0;
-      west_tmpl <= 1'b0;
       tmpl_held <= 1'b0;
-      west_tag <= '0;
-      west_data <= '0;
     end else begin
-      west_coef <= coef_valid;
-      west_tmpl <= !coef_valid && (tmpl_write || tmpl_held);
-      tmpl_held <= coef_valid && (tmpl_write || tmpl_held);
-      if (coef_valid) begin
-        west_tag <= 9'(coef_lane);
-        west_data <= {coef_re, coef_im};
-      end else if (tmpl_write || tmpl_held) begin
-        west_tag <= tmpl_address;
-        west_data <= tmpl_data;
-      end
+      tmpl_held <= tmpl_write && coef_valid;
     end
   end
+
+  assign west_coef = coef_valid;
+  assign west_tmpl = (tmpl_write && !coef_valid) || tmpl_held;
+  assign west_tag = coef_valid ? 9'(coef_lane) : tmpl_address;
+  assign west_data = coef_valid ? {coef_re, coef_im} : tmpl_data;
 
   // Sequencer
   logic snap_enable;
