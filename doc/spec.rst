@@ -27,10 +27,9 @@ missed setup by 1.224 ns from ``in_valid`` through their 70 enables (run
 all four buffer macros instead of one for each ping-pong half: a cycle accepts
 at most one bin and only the macro with its write strobe set takes the data,
 while both buses crossed the busiest stretch of the channel (run ``place-8``).
-In 69bfc3b coefficients and template writes share one registered bus from the
-west band to the tiles (see CORDIC), since the two buses took 78 wires across
-every cut of the channel and the shared one takes 43 (runs ``place-8`` and
-``full-7``).
+In 2e5ffd6 coefficients and template writes share one bus from the west band
+to the tiles (see CORDIC), since the two buses took 78 wires across every cut
+of the channel and the shared one takes 43 (runs ``place-8`` and ``full-7``).
 
 Operation
 ---------
