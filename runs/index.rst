@@ -71,16 +71,19 @@ p8e             836ea33    global routing,      +0.051    0.00      +0.052    16
 full-6          836ea33    global routing,      -0.218    -0.59     +0.051    not        n/a   final sum and output in the
                            stopped                                            reached          south stub: about 4,000
                                                                                                congested tiles at its mouth
-full-7          69bfc3b    global routing,      -0.024    -0.02     +0.051    181        n/a   one bus for coefficients and
-                (branch)   stopped by the guide                                                template writes; die 3,692,147
-                           check                                                               um2 over the goal, not merged
+full-7          69bfc3b    global routing,      -0.024    -0.02     +0.051    181        n/a   one registered bus for
+                (branch)   stopped by the guide                                                coefficients and template
+                           check                                                               writes; die 3,692,147 um2
+full-8          2e5ffd6    floorplan            n/a       n/a       n/a       not routed n/a   multiplexed bus: 529,533 um2,
+                                                                                               die 3,684,396 um2
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
 (which also covers place-4), ``place-6.rst``, ``place-7.rst``, ``cts-1.rst``,
 ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``full-1.rst``,
 ``full-2.rst`` (full-2 and full-3), ``grid-1.rst``, ``grid-2.rst``, ``full-4.rst`` (full-4 and full-5), ``grid-3.rst``, ``lvs-1.rst``, ``ci-1.rst``,
-``views-1.rst`` and ``place-8.rst`` (place-8, p8e, full-6 and full-7). The run
+``views-1.rst`` and ``place-8.rst`` (place-8, p8e, full-6, full-7 and
+full-8). The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures

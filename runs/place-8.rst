@@ -231,7 +231,16 @@ overflow rose (the clock taps and the template macro's west pins near the
 west band, where the guides inside ``u_tile_0``'s macro now stand, at x = 220
 to 255 um, y = 283 to 352 um). The bus registers raised the cell area at the
 start of placement, so the outline script took the next core width and the
-die misses the goal of 3,688,000 um2 by 4,147 um2. The change therefore stays
-on its branch. Driving the shared bus from the sources' own registers through
-a multiplexer, with only the held write registered, would keep the wires and
-drop the 41 bus registers; it has not been written or run.
+die misses the goal of 3,688,000 um2 by 4,147 um2.
+
+2e5ffd6 therefore drives the shared bus from the CORDIC's and the register
+file's own registers through a multiplexer, and registers only the held
+template write. It keeps the 43 wires, adds no latency and drops the 41 bus
+registers. Bench 16 of 16 with the new scenario, mutants 30 of 30 and 18 of 20
+(92 and 100 survive, as before; mutant 10 is caught by the ``registers``
+run), coverage 100% of lines and branches. Run full-8 took it through
+synthesis and floorplan only: 529,533 um2 of cells after scan replacement, the
+core of 3,259.56 by 1,085.28 um (expected start 46.2%) and the die of
+3,684,396 um2, within its goal. This version is merged. Its placement and
+global routing have not been run, so the routing figures of the shared bus
+are full-7's, with the registers.

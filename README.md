@@ -41,10 +41,12 @@ run `p8e` (836ea33, the flow of this commit) ended the first global route with
 nets lie inside two SRAMs, the cause of full-3's SRAM-edge faults
 (`runs/lvs-1.rst`). Moving whole units into the middle gap's stubs made it
 worse and is not used. Run `full-7` put coefficients and template writes on
-one bus (branch `west-bus-trial`): east-west overflow fell by half and setup
-rose to +0.664 ns after the clock tree, but the bus registers made the die
-3,692,147 um2, over the goal, so it is not merged. Until global routing leaves
-no guide inside an SRAM, `make signoff` stops at the global-route step.
+one registered bus: east-west overflow fell by half (181 overflow in all) and
+setup rose to +0.664 ns after the clock tree, but the bus registers made the
+die 3,692,147 um2, over the goal. This commit has the bus without those
+registers (2e5ffd6), whose die is back at 3,684,396 um2 (run `full-8`,
+synthesis and floorplan only). Until global routing leaves no guide inside an
+SRAM, `make signoff` stops at the global-route step.
 The routed sign-off figures below are still `full-3`'s.
 
 | Target | Specification | Measured | Run |
@@ -59,10 +61,10 @@ The routed sign-off figures below are still `full-3`'s.
 | Clock slew | 150 ps at the typical corner | 155.96 ps on 24 of 5,968 pins | full-3 |
 | Power | reported | 127.2 mW on the bench workload | full-3 |
 | Static IR drop | 3% per rail | 0.48% (8.66 mV) at the typical corner | full-3 |
-| Cells | about 38,000 planned, corrected to 84,000 | 84,297 after synthesis (83,860 in full-3) | p8e |
+| Cells | about 38,000 planned, corrected to 84,000 | 84,416 after synthesis (84,297 in p8e, 83,860 in full-3) | full-8 |
 | SRAMs | eight 512x32 | 8 (`LANES` = 8) | full-3 |
 | Starting utilization | 46% | 46.12% (core 3259.56 x 1085.28 um) | p8e |
-| Die area | at most 3,688,000 um2 | 3,684,396 um2 (3279.80 x 1123.36 um) | full-4 |
+| Die area | at most 3,688,000 um2 | 3,684,396 um2 (3279.80 x 1123.36 um) | full-8 (floorplan), p8e |
 | Latency, first bin in to first bin out | at most 1,400 cycles | 1,331 | bench workload |
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants, bench of this commit |
@@ -77,8 +79,10 @@ The routed sign-off figures below are still `full-3`'s.
 
 Figures of `full-2` come from the flow of 154dece, those of `full-3` and
 `grid-1` from 3896a36, which has the same flow, those of `full-5` from
-acd5eaf, those of `full-4` from 18be0d5 and those of `p8e` from 836ea33 with
-the south stub left empty, which is the flow of 41c73a4 and later. Mutant and coverage figures are from `signoff run --only
+acd5eaf, those of `full-4` from 18be0d5, those of `p8e` from 836ea33 with
+the south stub left empty, which is the flow of 41c73a4 and later, and those of
+`full-7` from 69bfc3b. This commit's RTL (2e5ffd6) has been through the
+function checks, synthesis and floorplan only. Mutant and coverage figures are from `signoff run --only
 coverage,mutants` on the bench of 747a166. Every SRAM timing figure
 rests on the typical-only SRAM view, so it is an estimate. Runs and their
 records are in `runs/`.
