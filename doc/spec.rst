@@ -688,9 +688,9 @@ ratio (within 1%) and the 46% start (within 0.25 points) that leaves a few
 outlines. The template row's edge, where every lane reads on every cycle, is
 held within 0.3 um of its inset, and of the rest the script takes the one
 whose buffer-row edge comes nearest its inset, then the smallest die. At 8
-lanes the cells at the start of placement are about 527,200 um2, and the
-script takes a core of 3,259.56 by 1,085.28 um (399 rows, aspect 3.003,
-46.0%) in a die of 3,279.80 by 1,123.36 um, 3.684 mm2, with margins of 10.12
+lanes the cells at the start of placement are about 529,500 um2 (run
+``full-8``; 527,200 in ``full-4``), and the script takes a core of 3,259.56 by
+1,085.28 um (399 rows, aspect 3.003, 46.2%) in a die of 3,279.80 by 1,123.36 um, 3.684 mm2, with margins of 10.12
 and 19.04 um. The template row's edge lies 0.88 um and the buffer row's
 2.22 um inside its tile. The channel is 252.2 um high, 232.2 um between the
 halos. Runs up to full-3 held both edges within 0.3 um and started at 45.2%
