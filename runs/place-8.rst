@@ -241,6 +241,8 @@ registers. Bench 16 of 16 with the new scenario, mutants 30 of 30 and 18 of 20
 run), coverage 100% of lines and branches. Run full-8 took it through
 synthesis and floorplan only: 529,533 um2 of cells after scan replacement, the
 core of 3,259.56 by 1,085.28 um (expected start 46.2%) and the die of
-3,684,396 um2, within its goal. This version is merged. Its placement and
-global routing have not been run, so the routing figures of the shared bus
-are full-7's, with the registers.
+3,684,396 um2, within its goal. This version is merged. The clean-clone CI
+of 78b71da (the same code, 1,367 s, 7 passed) placed it: start 46.17%, placed
+setup -0.022 ns (hold +0.036 ns), worst cut outside the middle gap 752 nets,
+16 cuts over 650. Its clock tree and global routing have not been run, so the
+routing figures of the shared bus are full-7's, with the registers.

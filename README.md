@@ -45,7 +45,7 @@ one registered bus: east-west overflow fell by half (181 overflow in all) and
 setup rose to +0.664 ns after the clock tree, but the bus registers made the
 die 3,692,147 um2, over the goal. This commit has the bus without those
 registers (2e5ffd6), whose die is back at 3,684,396 um2 (run `full-8`,
-synthesis and floorplan only). Until global routing leaves no guide inside an
+synthesis and floorplan; CI placed it at 46.17% with -0.022 ns). Until global routing leaves no guide inside an
 SRAM, `make signoff` stops at the global-route step.
 The routed sign-off figures below are still `full-3`'s.
 
@@ -63,7 +63,7 @@ The routed sign-off figures below are still `full-3`'s.
 | Static IR drop | 3% per rail | 0.48% (8.66 mV) at the typical corner | full-3 |
 | Cells | about 38,000 planned, corrected to 84,000 | 84,416 after synthesis (84,297 in p8e, 83,860 in full-3) | full-8 |
 | SRAMs | eight 512x32 | 8 (`LANES` = 8) | full-3 |
-| Starting utilization | 46% | 46.12% (core 3259.56 x 1085.28 um) | p8e |
+| Starting utilization | 46% | 46.17% (core 3259.56 x 1085.28 um) | CI of 78b71da |
 | Die area | at most 3,688,000 um2 | 3,684,396 um2 (3279.80 x 1123.36 um) | full-8 (floorplan), p8e |
 | Latency, first bin in to first bin out | at most 1,400 cycles | 1,331 | bench workload |
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
@@ -127,9 +127,10 @@ clock targets, and release 1.0. Known items:
   on p8e's placement with OpenROAD's default activity (`runs/place-8.rst`;
   0.80% on full-3's database in grid-2); signoff's ir and grid checks have
   not yet run on it.
-- `make ci` took 1,727 s on a clean clone of 0de7560 with an empty `HOME`,
-  beside other layout runs, against the aim of 20 minutes. Global placement
-  alone takes 17 to 19 minutes of it (`runs/ci-1.rst`).
+- `make ci` took 1,367 s on a clean clone of 78b71da with an empty `HOME`
+  (1,727 s for 0de7560 beside other layout runs), against the aim of 20
+  minutes. Global placement alone takes 17 to 19 minutes of it
+  (`runs/ci-1.rst`).
 - The requirements estimate about 38,000 cells and the locked limits plan
   76,000; the specification corrects the planned size to 84,000
   (`runs/synth-lanes.rst`).
