@@ -35,7 +35,7 @@ the cells' pins are, still holds about 77,000 of them. Run `place-8`
 tiles 0 and 1 they reach 700 to 790 against about 450 to 640 over tiles 2 and
 3, because 250 to 300 links between the west units, the buffer macros and the
 tiles cross there, and that is where the overflow and the markers stand. Its
-run `p8e` (836ea33, the flow of this commit) ended the first global route with
+run `p8e` (the RTL of 836ea33 with the flow of this commit) ended the first global route with
 165 overflow (296 in full-5) and met setup at global routing (+0.051 ns, hold
 +0.052 ns), and then the new guide check stopped the flow: 19 guides of 11
 nets lie inside two SRAMs, the cause of full-3's SRAM-edge faults
@@ -45,8 +45,9 @@ one registered bus: east-west overflow fell by half (181 overflow in all) and
 setup rose to +0.664 ns after the clock tree, but the bus registers made the
 die 3,692,147 um2, over the goal. This commit has the bus without those
 registers (2e5ffd6), whose die is back at 3,684,396 um2 (run `full-8`,
-synthesis and floorplan; CI placed it at 46.17% with -0.022 ns). Until global routing leaves no guide inside an
-SRAM, `make signoff` stops at the global-route step.
+synthesis and floorplan; CI placed it at 46.17% with -0.022 ns). Until
+global routing leaves no guide inside an SRAM, `make signoff` stops at the
+global-route step.
 The routed sign-off figures below are still `full-3`'s.
 
 | Target | Specification | Measured | Run |
