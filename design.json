@@ -4,6 +4,7 @@
     "rtl/nlc_sync.sv",
     "rtl/nlc_reset_sync.sv",
     "rtl/nlc_clock_gate.sv",
+    "rtl/nlc_csa.sv",
     "rtl/nlc_sram.sv",
     "rtl/nlc_regs.sv",
     "rtl/nlc_input.sv",

@@ -322,7 +322,7 @@ module diaspore_nlc #(
   logic [2*WIDTH-1:0] right_in_i;
   logic [2*WIDTH-1:0] right_in_q;
 
-  nlc_tile #(.LANES(LANES), .TILE(0), .STEP_DELAY(0)) u_tile_0 (
+  nlc_tile #(.LANES(LANES), .TILE(0), .STEP_DELAY(0), .CHAIN_IN(0)) u_tile_0 (
     .clk(clk),
     .rst(rst),
     .test_enable(scan_en),
@@ -370,7 +370,7 @@ module diaspore_nlc #(
     .chain_out_q(chain_q[1])
   );
 
-  nlc_tile #(.LANES(LANES), .TILE(2), .STEP_DELAY(1)) u_tile_2 (
+  nlc_tile #(.LANES(LANES), .TILE(2), .STEP_DELAY(1), .CHAIN_IN(TILES == 4)) u_tile_2 (
     .clk(clk),
     .rst(rst),
     .test_enable(scan_en),
@@ -395,7 +395,7 @@ module diaspore_nlc #(
   );
 
   if (TILES == 4) begin : g_tile_3
-    nlc_tile #(.LANES(LANES), .TILE(3), .STEP_DELAY(0)) u_tile_3 (
+    nlc_tile #(.LANES(LANES), .TILE(3), .STEP_DELAY(0), .CHAIN_IN(0)) u_tile_3 (
       .clk(clk),
       .rst(rst),
       .test_enable(scan_en),

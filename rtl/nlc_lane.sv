@@ -3,7 +3,7 @@
 // current word, the high half of the previous one and the low half of the first one, so that it
 // can serve bins 0 and 1,023 from the same word at an odd first offset. The selected template
 // value is multiplied by the coefficient in the tile's compressor, as eight Booth rows per
-// component that pass an AND with the active flag.
+// component, and a lane that is not active holds a zero coefficient.
 module nlc_lane #(
   parameter int LANES = 8,
   parameter int INDEX = 0,
@@ -112,11 +112,12 @@ module nlc_lane #(
       negated_re <= '0;
       negated_im <= '0;
     end else if (product_load) begin
+      // A lane that is not active holds a zero coefficient, so its multiples are zero.
       product_flag <= shadow_flag;
-      active_re <= shadow_re;
-      active_im <= shadow_im;
-      negated_re <= 17'd0 - {shadow_re[15], shadow_re};
-      negated_im <= 17'd0 - {shadow_im[15], shadow_im};
+      active_re <= shadow_flag ? shadow_re : '0;
+      active_im <= shadow_flag ? shadow_im : '0;
+      negated_re <= shadow_flag ? 17'd0 - {shadow_re[15], shadow_re} : '0;
+      negated_im <= shadow_flag ? 17'd0 - {shadow_im[15], shadow_im} : '0;
     end
   end
 
@@ -249,10 +250,11 @@ module nlc_lane #(
   // Each row holds one multiple of a coefficient (18 bits) with its sign bit inverted. The
   // constant that completes the sign extension is added once for all lanes in the final
   // compressor. A lane that is not active gives zero multiples, whose rows sum to the same
-  // constant, so the AND with the active flag is applied to the digit selects. The rows carry
-  // the products negated, since the product-sum subtracts them from the bin.
+  // constant: its coefficient registers load zero with the active flag, which keeps the
+  // flag's fanout out of the rows and off the path into the compressor. The rows carry the
+  // products negated, since the product-sum subtracts them from the bin.
   function automatic logic [WIDTH-1:0] row(input logic [3:0] selects, input logic negate,
-                                           input logic flag, input logic [15:0] plain,
+                                           input logic [15:0] plain,
                                            input logic [16:0] negated, input int digit);
     logic [3:0] signed_selects;
     logic [17:0] single;
@@ -263,10 +265,10 @@ module nlc_lane #(
     signed_selects = negate ? {selects[1:0], selects[3:2]} : selects;
     single = {{2{plain[15]}}, plain};
     single_negated = {negated[16], negated};
-    multiple = ({18{flag & signed_selects[0]}} & single)
-             | ({18{flag & signed_selects[1]}} & {single[16:0], 1'b0})
-             | ({18{flag & signed_selects[2]}} & single_negated)
-             | ({18{flag & signed_selects[3]}} & {single_negated[16:0], 1'b0});
+    multiple = ({18{signed_selects[0]}} & single)
+             | ({18{signed_selects[1]}} & {single[16:0], 1'b0})
+             | ({18{signed_selects[2]}} & single_negated)
+             | ({18{signed_selects[3]}} & {single_negated[16:0], 1'b0});
     extended = WIDTH'({~multiple[17], multiple[16:0]});
     row = extended << (2 * digit);
   endfunction
@@ -279,12 +281,12 @@ module nlc_lane #(
     assign selects_q = product_digits[16+4*digit +: 4];
 
     // I: -(cr*tI - ci*tQ)
-    assign rows_i[digit*WIDTH +: WIDTH] = row(selects_i, 1'b1, product_flag, active_re, negated_re, digit);
-    assign rows_i[(digit+4)*WIDTH +: WIDTH] = row(selects_q, 1'b0, product_flag, active_im, negated_im, digit);
+    assign rows_i[digit*WIDTH +: WIDTH] = row(selects_i, 1'b1, active_re, negated_re, digit);
+    assign rows_i[(digit+4)*WIDTH +: WIDTH] = row(selects_q, 1'b0, active_im, negated_im, digit);
 
     // Q: -(cr*tQ + ci*tI)
-    assign rows_q[digit*WIDTH +: WIDTH] = row(selects_q, 1'b1, product_flag, active_re, negated_re, digit);
-    assign rows_q[(digit+4)*WIDTH +: WIDTH] = row(selects_i, 1'b1, product_flag, active_im, negated_im, digit);
+    assign rows_q[digit*WIDTH +: WIDTH] = row(selects_q, 1'b1, active_re, negated_re, digit);
+    assign rows_q[(digit+4)*WIDTH +: WIDTH] = row(selects_i, 1'b1, active_im, negated_im, digit);
   end
 
 endmodule

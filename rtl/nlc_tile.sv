@@ -6,7 +6,8 @@
 module nlc_tile #(
   parameter int LANES = 8,
   parameter int TILE = 0,
-  parameter int STEP_DELAY = 0
+  parameter int STEP_DELAY = 0,
+  parameter bit CHAIN_IN = 1
 ) (
   input  logic clk,
   input  logic rst,
@@ -226,16 +227,39 @@ module nlc_tile #(
   logic [2*WIDTH-1:0] chain_out [2];
 
   // Eighteen rows (sixteen Booth rows and the incoming sum and carry) reduce to two in six
-  // levels of full adders: 18, 12, 8, 6, 4, 3, 2.
-  function automatic logic [2*WIDTH-1:0] full_adders(input logic [WIDTH-1:0] a,
-                                                     input logic [WIDTH-1:0] b,
-                                                     input logic [WIDTH-1:0] c);
-    logic [WIDTH-1:0] sum;
-    logic [WIDTH-1:0] carry;
+  // levels of full adders: 18, 12, 8, 6, 4, 3, 2. Each level takes the rows in threes, in
+  // order, and passes the one or two left over. The adders are the kit's full- and
+  // half-adder cells (nlc_csa), one cell per bit where a flat netlist of small gates took
+  // about ten. live(level, row) gives the bits of a row that can be non-zero: a Booth row of
+  // digit d covers bits 2d to 2d + 17, and the outer tiles have no incoming sum.
+  function automatic logic [WIDTH-1:0] live(input int level, input int row);
+    logic [WIDTH-1:0] masks [18];
+    logic [WIDTH-1:0] next [18];
+    int count;
+    int groups;
 
-    sum = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    full_adders = {carry, sum};
+    for (int r = 0; r < 16; r++) begin
+      masks[r] = WIDTH'(18'h3ffff) << (2 * (r % 4));
+    end
+    masks[16] = CHAIN_IN ? '1 : '0;
+    masks[17] = CHAIN_IN ? '1 : '0;
+    count = 18;
+    for (int l = 0; l < level; l++) begin
+      groups = count / 3;
+      for (int g = 0; g < groups; g++) begin
+        next[2*g] = masks[3*g] | masks[3*g+1] | masks[3*g+2];
+        next[2*g+1] = ((masks[3*g] & masks[3*g+1]) | (masks[3*g] & masks[3*g+2])
+                      | (masks[3*g+1] & masks[3*g+2])) << 1;
+      end
+      for (int p = 0; p < count % 3; p++) begin
+        next[2*groups+p] = masks[3*groups+p];
+      end
+      count = 2 * groups + count % 3;
+      for (int r = 0; r < 18; r++) begin
+        masks[r] = (r < count) ? next[r] : '0;
+      end
+    end
+    live = masks[row];
   endfunction
 
   for (genvar part = 0; part < 2; part++) begin : g_part
@@ -258,38 +282,98 @@ module nlc_tile #(
     assign level_0[17] = chain_in[2*WIDTH-1:WIDTH];
 
     for (genvar group = 0; group < 6; group++) begin : g_level_1
-      assign {level_1[2*group+1], level_1[2*group]} =
-        full_adders(level_0[3*group], level_0[3*group+1], level_0[3*group+2]);
+      nlc_csa #(
+        .WIDTH(WIDTH),
+        .LIVE_A(live(0, 3*group)),
+        .LIVE_B(live(0, 3*group+1)),
+        .LIVE_C(live(0, 3*group+2))
+      ) u_csa (
+        .a(level_0[3*group]),
+        .b(level_0[3*group+1]),
+        .c(level_0[3*group+2]),
+        .sum(level_1[2*group]),
+        .carry(level_1[2*group+1])
+      );
     end
 
     for (genvar group = 0; group < 4; group++) begin : g_level_2
-      assign {level_2[2*group+1], level_2[2*group]} =
-        full_adders(level_1[3*group], level_1[3*group+1], level_1[3*group+2]);
+      nlc_csa #(
+        .WIDTH(WIDTH),
+        .LIVE_A(live(1, 3*group)),
+        .LIVE_B(live(1, 3*group+1)),
+        .LIVE_C(live(1, 3*group+2))
+      ) u_csa (
+        .a(level_1[3*group]),
+        .b(level_1[3*group+1]),
+        .c(level_1[3*group+2]),
+        .sum(level_2[2*group]),
+        .carry(level_2[2*group+1])
+      );
     end
 
     for (genvar group = 0; group < 2; group++) begin : g_level_3
-      assign {level_3[2*group+1], level_3[2*group]} =
-        full_adders(level_2[3*group], level_2[3*group+1], level_2[3*group+2]);
+      nlc_csa #(
+        .WIDTH(WIDTH),
+        .LIVE_A(live(2, 3*group)),
+        .LIVE_B(live(2, 3*group+1)),
+        .LIVE_C(live(2, 3*group+2))
+      ) u_csa (
+        .a(level_2[3*group]),
+        .b(level_2[3*group+1]),
+        .c(level_2[3*group+2]),
+        .sum(level_3[2*group]),
+        .carry(level_3[2*group+1])
+      );
     end
     assign level_3[4] = level_2[6];
     assign level_3[5] = level_2[7];
 
     for (genvar group = 0; group < 2; group++) begin : g_level_4
-      assign {level_4[2*group+1], level_4[2*group]} =
-        full_adders(level_3[3*group], level_3[3*group+1], level_3[3*group+2]);
+      nlc_csa #(
+        .WIDTH(WIDTH),
+        .LIVE_A(live(3, 3*group)),
+        .LIVE_B(live(3, 3*group+1)),
+        .LIVE_C(live(3, 3*group+2))
+      ) u_csa (
+        .a(level_3[3*group]),
+        .b(level_3[3*group+1]),
+        .c(level_3[3*group+2]),
+        .sum(level_4[2*group]),
+        .carry(level_4[2*group+1])
+      );
     end
 
-    assign {level_5[1], level_5[0]} = full_adders(level_4[0], level_4[1], level_4[2]);
+    nlc_csa #(
+      .WIDTH(WIDTH),
+      .LIVE_A(live(4, 0)),
+      .LIVE_B(live(4, 1)),
+      .LIVE_C(live(4, 2))
+    ) u_level_5 (
+      .a(level_4[0]),
+      .b(level_4[1]),
+      .c(level_4[2]),
+      .sum(level_5[0]),
+      .carry(level_5[1])
+    );
     assign level_5[2] = level_4[3];
 
-    assign {level_6[1], level_6[0]} = full_adders(level_5[0], level_5[1], level_5[2]);
+    nlc_csa #(
+      .WIDTH(WIDTH),
+      .LIVE_A(live(5, 0)),
+      .LIVE_B(live(5, 1)),
+      .LIVE_C(live(5, 2))
+    ) u_level_6 (
+      .a(level_5[0]),
+      .b(level_5[1]),
+      .c(level_5[2]),
+      .sum(level_6[0]),
+      .carry(level_6[1])
+    );
 
+    // The partial sum is data under the steps' valid flags, which are reset, so it takes no
+    // reset of its own: a reset gate on its D input lay on the stage's critical path.
     always_ff @(posedge clk) begin
-      if (rst) begin
-        chain_out[part] <= '0;
-      end else begin
-        chain_out[part] <= {level_6[1], level_6[0]};
-      end
+      chain_out[part] <= {level_6[1], level_6[0]};
     end
   end
 
