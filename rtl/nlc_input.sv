@@ -233,10 +233,21 @@ module nlc_input (
     if (rst) begin
       profile_enable <= 1'b0;
       profile_chan <= '0;
-      profile_threshold <= '0;
     end else if (accept && first) begin
       profile_enable <= sample_enable;
       profile_chan <= head_chan;
+    end
+  end
+
+  // The profile's threshold is read only after its first bin (bin_threshold takes the
+  // sample at bin 0), so it may follow the sample for as long as the count stands at 0:
+  // the last load is the edge that accepts bin 0. Its 32 registers sit beside the register
+  // file at the west end, and the accept condition had 0.98 ns too little to reach them
+  // there (run full-10), where the count alone is early.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      profile_threshold <= '0;
+    end else if (first) begin
       profile_threshold <= sample_threshold;
     end
   end
