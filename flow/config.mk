@@ -41,6 +41,11 @@ export SYNTH_ARGS = -noabc
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Floorplan
+# The west band and the gaps are the plan's widths. With the compressors in full-adder
+# cells (433,000 um2 of cells after synthesis) the macro rows set the outline and the
+# start falls to about 38%: narrowing the west band to 140 um and the middle gap to 120 um
+# for 46% (run fa-1) gave 3,496 congested tiles after ten rounds of global routing, at the
+# gaps' mouths and in the west band, against 136 for full-8 at 46%.
 export NLC_UTILIZATION = 46
 export NLC_ASPECT_RATIO = 3
 export NLC_WEST_BAND = 200
@@ -81,10 +86,13 @@ export POST_GLOBAL_PLACE_TCL = $(NLC_FLOW)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(NLC_FLOW)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(NLC_FLOW)/place_report.tcl
 # The detailed router's markers gathered where the placer had packed the lanes to its
-# target of 0.60 (run route-1). A target of 0.50 spreads the cells nearly evenly over
-# the channel and the west band. Routability mode is off, since it inflated cells and
-# then stopped short of the target (GPL-0089).
-export PLACE_DENSITY ?= 0.50
+# target of 0.60 (run route-1). A target a few points above the placed utilization
+# spreads the cells nearly evenly over the channel and the west band: 0.50 did so at a
+# 46% start, and with the full-adder cells (38.5% once placed) it left clusters at 0.50
+# and 312 overflow in the first global route (run full-9), so the target is 0.42 (run
+# full-10). Routability mode is off, since it inflated cells and then stopped short of
+# the target (GPL-0089).
+export PLACE_DENSITY ?= 0.42
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # Lane cells of these masters keep a free site on each side (flow/padding.tcl). The

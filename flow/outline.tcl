@@ -93,7 +93,10 @@ set width [expr { max($row_outline, $area_outline) }]
 # within 0.3 um of that inset. Widths step by a tile, which keeps the east macros on
 # their insets, within 1% of the aspect ratio. Of the outlines that start within 0.25
 # points of the target utilization, the one whose buffer-row edge lies nearest its
-# inset and then the smallest die is taken.
+# inset and then the smallest die is taken. Where the macro rows set the outline, the
+# start falls below the target whatever the height, so only the insets and the aspect
+# ratio decide.
+set rows_bound [expr { $row_outline >= $area_outline }]
 lassign [strip_tile] tile inset
 set row_height 2.72
 set ideal_rows [expr { round($width / $aspect / $row_height) }]
@@ -111,7 +114,7 @@ for { set rows_up -4 } { $rows_up <= 4 } { incr rows_up } {
       set south [expr { fmod($bottom + $macro_height, $tile) }]
       set north [expr { $tile - fmod($bottom + $height - $macro_height, $tile) }]
       set die [expr { (2 * $core_x + $core_width) * (2 * $bottom + $height) }]
-      set bad [expr { $skewed || $miss > 0.0025 || abs($south - $inset) > 0.3 }]
+      set bad [expr { $skewed || (!$rows_bound && $miss > 0.0025) || abs($south - $inset) > 0.3 }]
       lappend candidates [list $bad [expr { round(abs($north - $inset) * 10) }] $die \
         $miss $bottom $height $core_width $south $north]
     }

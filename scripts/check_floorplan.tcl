@@ -58,13 +58,19 @@ proc check_all { } {
   } else {
     set target [strip_setting NLC_UTILIZATION]
     set start [expr { 100 * [$property getValue] / [strip_placeable_area $block] }]
-    set area_bound [expr { [um [$core dx]] > $row_outline + 1.0 }]
-    if { $area_bound } {
-      set ok [expr { abs($start - $target) <= 0.25 }]
+    # Where the cells need less than the macro rows, the outline script takes the
+    # smallest core that holds the rows, up to one global-route tile wider for the
+    # east macros' alignment, and the start falls below the target.
+    set rows_width [expr { [um [$core dx]] <= $row_outline + [lindex [strip_tile] 0] + 1.0 }]
+    if { abs($start - $target) <= 0.25 } {
+      set ok 1
       set bound "the utilization target sets the outline"
+    } elseif { $start < $target && $rows_width } {
+      set ok 1
+      set bound "the macro rows set the outline, and the target is not met"
     } else {
-      set ok [expr { $start <= $target + 0.25 && abs([um [$core dx]] - $row_outline) <= 1.0 }]
-      set bound "the macro rows set the outline"
+      set ok 0
+      set bound [expr { $rows_width ? "over the target" : "the core is wider than the macro rows need" }]
     }
     set placed 0.0
     foreach inst [$block getInsts] {
