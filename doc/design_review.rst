@@ -53,12 +53,14 @@ full-3, so the release run repeats every row.
        with 7, and its held product c7 x T(323) is subtracted from all 1,024
        bins. A disabled profile after a compensated one does the same.
      - serious
-     - Products pass an AND with an active flag loaded at the profile
-       start, and a lane's gate closes only after that load and after the
-       previous profile's last step has left (specification, "Lanes and
-       template reads").
+     - A lane's coefficient registers load zero with its active flag at the
+       profile start when the lane is not active (until the compressor
+       change, its Booth rows passed an AND with the flag), and a lane's gate
+       closes only after that load and after the previous profile's last
+       step has left (specification, "Lanes and template reads").
      - bench run lanes (8, 7, 6, 5 and 0 targets, then a disabled profile)
-     - closed: lanes passes on the RTL and the final netlist (full-3)
+     - closed: lanes passes on the RTL and the final netlist (full-3), and
+       on the RTL of the compressor change (bench 16 of 16)
    * - R3
      - A ``clk`` reset at bin 500 restarts the bin counter inside the
        profile, so the tail of one profile and the head of the next form one

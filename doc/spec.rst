@@ -10,13 +10,13 @@ processor. The chip has one instance.
 
 The block is one flat level, ``diaspore_nlc``, in sky130hd. It is signed off
 at 75 MHz (13.333 ns) at the slow corner ss_100C_1v60 with the Grade 1 aging
-derates, and for hold also at ff_n40C_1v95. It has about 84,000 cells
+derates, and for hold also at ff_n40C_1v95. It has about 54,000 cells
 (planned at 38,000, see Sizes) and
 eight 512x32 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``).
 
 The RTL was frozen at the state of commit 6fffa67 (``rtl/``, 14 files), and an
 RTL change needs a reason from a report, a review or a failing test, and the
-run record that gives it. Five changes have been made since. In 977b0e3 the
+run record that gives it. Eight changes have been made since. In 977b0e3 the
 sequencer registers the link events before it counts BUSY, since a placement
 missed setup by 0.60 ns from ``in_valid`` into ``u_seq/busy`` (run
 ``grid-1b``), and each SRAM's unused port-1 clock is held low instead of
@@ -30,6 +30,20 @@ while both buses crossed the busiest stretch of the channel (run ``place-8``).
 In 2e5ffd6 coefficients and template writes share one bus from the west band
 to the tiles (see CORDIC), since the two buses took 78 wires across every cut
 of the channel and the shared one takes 43 (runs ``place-8`` and ``full-7``).
+In the compressor change the tiles' carry-save stages are built from the
+kit's full- and half-adder cells (``nlc_csa``, see Product-sum), since the
+flow's delay-oriented mapping had turned each full adder into about ten small
+gates: a tile's stage took 10,000 cells and about 50,000 um2, and the nets
+between those gates were the largest share of the channel's east-west demand
+(run ``full-9``). The same change loads a lane's coefficient registers with
+zero when the lane is not active, in place of the AND of the active flag in
+every Booth row, and takes the reset off the partial-sum registers, which are
+data under the steps' valid flags: both lay on the stage's critical path
+(run ``fa-1``). Last, the input stage's profile threshold follows the
+sampled threshold while the bin count stands at zero, instead of loading
+when bin 0 is accepted: it is read only after bin 0, and the accept
+condition reached its 32 registers beside the register file 0.98 ns late
+(run ``full-10``).
 
 Operation
 ---------
@@ -92,7 +106,15 @@ leave the strip at about 30% utilization against the 46% target, so 8 lanes
 are kept and the planned size is corrected to 84,000 cells. No logic was
 added or removed to move the count.
 
-The budget below is by unit at 8 lanes, from the first synthesis.
+With the tiles' compressors in the kit's full-adder cells (the compressor
+change, run ``full-9``) the netlist at 8 lanes has 54,112 cells and 0.39 mm2
+of logic before scan replacement (0.43 mm2 with scan flops), against 84,416
+cells and 0.50 mm2 before it (run ``full-8``). That count still lies far from
+38,000, and the planned size is corrected to 54,000 cells; the locked limits
+keep 76,000 as the base of the size check.
+
+The budget below is by unit at 8 lanes, from the first synthesis (the tiles
+also from the compressor change).
 
 ========================================== ============ =============
 Unit                                       Cells area   Note
@@ -101,7 +123,8 @@ Input stage                                12,400 um2
 Detector                                   70,500 um2   list and snapshot
 CORDIC                                     14,500 um2
 Sequencer                                  9,200 um2
-Four tiles (two lanes, one stage each)     305,000 um2  macros excluded
+Four tiles (two lanes, one stage each)     305,000 um2  macros excluded; 210,000 um2
+                                                        with the full-adder cells
 Product-sum centre                         11,900 um2
 Output FIFO                                18,300 um2
 Register port, register file, gain table   39,500 um2
@@ -426,8 +449,10 @@ shadow position is read again before that profile starts, so a lane never
 uses a word from an old position. Port 0 of a template macro is busy on every
 cycle of a compensated profile.
 
-A lane's product enters its tile's compressor through an AND with the
-lane's active flag. A lane's clock is gated only after the flag has been
+A lane that is not active adds nothing: its coefficient registers load zero
+together with the active flag at the profile start, so all its multiples are
+zero and its rows carry only the constant of the sign extension, which the
+final compressor completes. A lane's clock is gated only after the flag has been
 loaded and the last step of the previous profile has left the lane.
 
 Product-sum
@@ -438,6 +463,18 @@ from both ends of the strip toward the centre, with one register between
 tiles. The two partial sums meet the buffered bin at the centre in a final
 compressor, a carry-propagate adder, rounding and saturation. Each stage has
 at most six full-adder levels.
+
+A tile's stage takes sixteen Booth rows and the incoming sum and carry, 18
+rows of 28 bits for each component, and reduces them to two in six levels of
+the kit's full-adder cells (18, 12, 8, 6, 4, 3, 2 rows), taking the rows in
+threes. ``nlc_csa`` builds one such row of cells from masks of the bits that
+can be non-zero: a Booth row of digit d covers bits 2d to 2d + 17, and the
+outer tiles have no incoming sum. A bit with three live inputs takes a full
+adder (``sky130_fd_sc_hd__fa_1``), one with two a half adder
+(``sky130_fd_sc_hd__ha_1``), one with fewer a wire, and the top bit, whose
+carry is dropped, is left to synthesis, so no cell has a constant input. A
+stage is 1,500 to 1,800 cells where the small-gate mapping took 10,000. The
+partial-sum registers take no reset.
 
 Sequencer and output
 ~~~~~~~~~~~~~~~~~~~~
@@ -601,7 +638,10 @@ eight such levels.
 Stage                            Logic                             Estimate
 ================================ ================================= ==================
 CORDIC iteration                 variable shift, 22-bit add        5.3 to 7.2 ns
-Product-sum stage                six full-adder levels             7.2 ns and wire
+Product-sum stage                six full-adder levels             7.2 ns and wire; 7.9 to
+                                                                   8.2 ns placed (fa_1
+                                                                   cells, runs fa-1 and
+                                                                   full-9)
 Detector insertion               42-bit compare, 3:1 select        one cycle, fixed
 SRAM read                        ``dout0`` to capture register     half a period
 ================================ ================================= ==================
@@ -670,9 +710,10 @@ table. The other is the 3:1 core in which the synthesized cells fill 46% of the
 placeable area. Starting utilization is the area of the cells at the start of
 placement (scan flops included, taps and fill excluded) over the placeable
 area, which is the core less the macros and their halos. At 46%, the 1.06 mm2
-of placeable area takes about 0.49 mm2 of cells. The synthesized netlist at 8
-lanes has 0.48 mm2 of cells, so the two outlines agree within a few
-percent. A macro's halo lies on its three sides away from the core edge, and
+of placeable area takes about 0.49 mm2 of cells. The first synthesized
+netlist at 8 lanes had 0.48 mm2 of cells, so the two outlines agreed within a
+few percent; with the compressors in full-adder cells it has 0.43 mm2 with
+scan flops, and the rows set the outline. A macro's halo lies on its three sides away from the core edge, and
 two halos leave 40 um of rows in a 60 um gap. At 6 lanes the north row
 still sets the width, the fourth slot of the south row is left to logic, and
 the utilization falls to about a third, which is measured and reported as it
@@ -687,14 +728,21 @@ the east edge, fix the width modulo a tile. Together with the 3:1 aspect
 ratio (within 1%) and the 46% start (within 0.25 points) that leaves a few
 outlines. The template row's edge, where every lane reads on every cycle, is
 held within 0.3 um of its inset, and of the rest the script takes the one
-whose buffer-row edge comes nearest its inset, then the smallest die. At 8
-lanes the cells at the start of placement are about 529,500 um2 (run
-``full-8``; 527,200 in ``full-4``), and the script takes a core of 3,259.56 by
-1,085.28 um (399 rows, aspect 3.003, 46.2%) in a die of 3,279.80 by 1,123.36 um, 3.684 mm2, with margins of 10.12
-and 19.04 um. The template row's edge lies 0.88 um and the buffer row's
-2.22 um inside its tile. The channel is 252.2 um high, 232.2 um between the
-halos. Runs up to full-3 held both edges within 0.3 um and started at 45.2%
-in a die of 3.703 mm2.
+whose buffer-row edge comes nearest its inset, then the smallest die. Where
+the macro rows set the outline, the start misses the target whatever the
+height, and only the insets and the aspect ratio decide.
+
+With the compressors in full-adder cells the cells at the start of placement
+are about 426,500 um2 (run ``full-10``), and the macro rows set the outline:
+a core of 3,252.66 by 1,079.84 um (397 rows, aspect 3.012) in a die of
+3,272.90 by 1,117.92 um, 3.659 mm2, with margins of 10.12 and 19.04 um, the
+template row's edge 0.88 um and the buffer row's 0.76 um inside its tile. The
+channel is 246.8 um high. The start is 36.21% (38.47% once placed), which
+misses the 46% target. A west band of 140 um and a middle gap of 120 um would
+give 46% in a die of 3.431 mm2 (run ``fa-1``), but their mouths and the band
+did not route. Before the compressor change the cells were about 529,500
+um2 and the script took a core of 3,259.56 by 1,085.28 um at 46.2% (run
+``full-8``); runs up to full-3 started at 45.2% in a die of 3.703 mm2.
 
 The 60 um gaps carry the port-0 control pins of one macro on one side and the
 port-1 pins of its neighbour on the other (ten and six pins). They also hold

@@ -74,16 +74,29 @@ full-6          836ea33    global routing,      -0.218    -0.59     +0.051    no
 full-7          69bfc3b    global routing,      -0.024    -0.02     +0.051    181        n/a   one registered bus for
                 (branch)   stopped by the guide                                                coefficients and template
                            check                                                               writes; die 3,692,147 um2
-full-8          2e5ffd6    floorplan            n/a       n/a       n/a       not routed n/a   multiplexed bus: 529,533 um2,
-                                                                                               die 3,684,396 um2
+full-8          2e5ffd6    detailed routing,    -0.093    -0.09     +0.055    28         n/a   multiplexed bus: 529,533 um2,
+                           stopped in round 2                                                  die 3,684,396 um2; 95,966 and
+                                                                                               83,353 markers in rounds 0, 1
+layers-1        2e5ffd6    global routing,      not read  not read  not read  4,829 to   n/a   met1 reserve 0.45 to 0.6 on
+                (trials)   stopped                                            20,000           full-8's clock tree
+                                                                              tiles
+fa-1            compressor global routing,      -0.039    -0.11     +0.051    3,496      n/a   full-adder cells at 46%: band
+                change,    stopped                                            tiles            140 um, middle gap 120 um
+                first                                                         (round 10)
+full-9          compressor global routing,      -0.362    -10.69    +0.050    312        n/a   54,112 cells, start 36.21%,
+                change     stopped by the guide                                                density 0.50; 22 guides in
+                           check                                                               SRAMs
+full-10         compressor global routing       -0.980    -24.32    +0.050    42         n/a   density 0.42, die 3,658,776
+                change                                                                         um2; threshold registers late
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
 (which also covers place-4), ``place-6.rst``, ``place-7.rst``, ``cts-1.rst``,
 ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``full-1.rst``,
 ``full-2.rst`` (full-2 and full-3), ``grid-1.rst``, ``grid-2.rst``, ``full-4.rst`` (full-4 and full-5), ``grid-3.rst``, ``lvs-1.rst``, ``ci-1.rst``,
-``views-1.rst`` and ``place-8.rst`` (place-8, p8e, full-6, full-7 and
-full-8). The run
+``views-1.rst``, ``place-8.rst`` (place-8, p8e, full-6, full-7 and
+full-8's placement) and ``full-9.rst`` (full-8's routing, layers-1, fa-1,
+full-9 and full-10). The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures
@@ -134,5 +147,10 @@ Each of the project's own checks was run once on a bad input:
   global-route databases: 50 guides of 24 nets and 36 guides of 16 nets inside
   SRAMs on an obstructed layer, "guide check: ... lie inside macros", exit 1;
   in the flow it stopped p8e's global-route step (19 guides, 11 nets).
+* ``scripts/check_floorplan.tcl`` after the rule for an outline that the
+  macro rows set: on full-10's placed database with a copy of the settings
+  whose west band is 150 um, the rows need 3,200 um and the core is 3,252.66
+  um wide at a 36.21% start, and the utilization check fails ("the core is
+  wider than the macro rows need").
 * ``scripts/cut_demand.tcl`` without ``NLC_DB``: "cut_demand: NLC_DB is not
   set", exit 2.

@@ -1,0 +1,203 @@
+Runs full-8 (routing), layers-1, fa-1, full-9 and full-10: the compressors in full-adder cells
+=================================================================================================
+
+What full-8 left
+----------------
+
+Run full-8 (2e5ffd6, the multiplexed west bus) went on from its floorplan in
+the main build folder at 8 threads, after the record of ``place-8.rst`` was
+written:
+
+::
+
+    3_placed slow setup WNS -0.022 ns TNS -0.02 ns, fast hold WNS 0.036 ns TNS 0.00 ns
+    4_cts slow setup WNS 0.139 ns TNS 0.00 ns, fast hold WNS 0.053 ns TNS 0.00 ns
+    met1 319099 178231 55.85% 1 | met2 261191 149471 57.23% 14
+    met3 253671 132830 52.36% 11 | met4 168172  43681 25.97%  2
+    Total 1002133 504213 50.31% 28, wirelength 4823382 um
+    Guide check: 657255 guides read, 0 inside a macro on an obstructed layer, 0 nets
+    5_global_route slow setup WNS -0.093 ns TNS -0.09 ns, fast hold WNS 0.055 ns TNS 0.00 ns
+
+The first route ended with 28 overflow, 40 of its 47 congested tiles vertical
+along the template macros' pin edge (y near 400 um, x 950 to 1,550 um), and
+the guide check passed. Detailed routing then ran at 14 threads for
+information, since the overflow was not zero:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 95966.
+    Viol/Layer         li1   mcon   met1    via   met2   via2   met3   met4
+    Metal Spacing        0      0  13057      0   2110      0    545     27
+    Short                0     14  60534     25   7567      1   3059    275
+    Total wire length on LAYER met1 = 1301068 um.
+    Total wire length on LAYER met2 = 1062606 um.
+    Total wire length on LAYER met3 = 941356 um.
+    Total wire length on LAYER met4 = 296697 um.
+
+Round 1 left 83,353 markers (58,504 met1 shorts), against full-4's 103,042
+and 89,070; the run was stopped in round 2. Global routing's overflow had
+fallen from 268 (full-4) to 28 while the router's met1 markers barely moved:
+the router puts 1.30 of its 3.60 million um of wire on met1, where the cells'
+pins and rails are, and the global router's met1 capacity at a reserve of 0.25
+overstates what the detailed router finds there.
+
+layers-1: more met1 reserve on full-8
+-------------------------------------
+
+Three copies of full-8's clock-tree database were routed globally side by
+side with more reserve on met1 (4 threads each):
+
+=========================== ====================== ================================
+met1 / met2 / met3 / met4   Congested tiles,       Outcome
+                            after 10 and 20 rounds
+=========================== ====================== ================================
+0.25 / 0.3 / 0.1 / 0.1      136, 51                full-8: 28 overflow after 30
+0.45 / 0.35 / 0.1 / 0.1     4,829, 4,890           stopped; the router dropped the
+                                                   trunk rule of clk_trunk_0_1_net
+                                                   (GRT-0273) to make room
+0.5 / 0.3 / 0.1 / 0.1       6,268, 6,456           stopped, likewise
+0.6 / 0.45 / 0.2 / 0.15     16,097, 20,000         stopped
+=========================== ====================== ================================
+
+Five in six of the congested tiles were horizontal. As in route-2, the
+channel's east-west demand needs the global router's met1 at 0.25, so the
+reserve cannot move wire off met1 while the demand stands.
+
+Where full-8's cells and wires are
+----------------------------------
+
+Counted by unit in full-8's placed database (``u_tile_N`` without its lanes is
+the tile's carry-save stage):
+
+======================== ======= ========== =========================
+Unit                     Cells   Area (um2) Wire, half-perimeter (um)
+======================== ======= ========== =========================
+Four tile stages         39,896  199,144    841,743
+Eight lanes              20,273  141,614    485,263
+Detector                 11,140  81,467     273,588
+Register file and port   5,906   45,705     173,178
+======================== ======= ========== =========================
+
+A tile's stage is six levels of carry-save adders over 28-bit rows, about 900
+full adders, and the flow's delay-oriented mapping (``ABC_AREA``, no adder
+map, ``-noabc``) had turned each into about ten two- and three-input gates:
+30,051 of the 84,416 cells after synthesis were nand2_1 and 8,781 nand3_1, and
+only 1,388 xor2. Across the worst cut of the channel (x = 1,560 um, 755 nets),
+294 nets belonged to ``u_tile_1``'s stage alone, 160 of them repair buffers'
+nets with a median span of 307 um.
+
+The compressor change
+---------------------
+
+The tiles' stages are now built from the kit's full- and half-adder cells
+(``rtl/nlc_csa.sv``, one cell per bit, chosen by masks of the bits that can be
+non-zero, so that no cell has a constant input), which is the form the
+requirements name for the product-sum. The bench passed 16 of 16 and the
+mutants 30 of 30 and 18 of 20 (survivors renumbered 95 and 103, and 94 and
+102 with the threshold change below, the same ``start`` condition in
+``u_seq`` as 92 and 100 before), coverage 100% of lines
+and branches (30 points in the masks' constant function not counted), the
+four-state reset 111 of 111. Synthesis gave 55,086 cells in the first version
+(fa-1) and 54,112 in the final one (full-9), 2,100 of them fa_1 and 520 ha_1.
+
+fa-1: the first version at 46%
+------------------------------
+
+To keep the 46% start with 433,048 um2 of cells (scan flops counted), the
+west band and the middle gap were narrowed to 140 and 120 um: core 3,149.16 x
+1,044.48 um, die 3,169.40 x 1,082.56 um (3,431,065 um2), channel 211.4 um
+high, expected start 45.9%. Half-perimeter wire fell from 2.73 to 2.22
+million um.
+
+::
+
+    3_placed slow setup WNS -0.652 ns TNS -2.62 ns, fast hold WNS 0.047 ns TNS 0.00 ns
+    4_cts slow setup WNS -0.039 ns TNS -0.11 ns, fast hold WNS 0.051 ns TNS 0.00 ns
+
+The worst placed path ran from a lane's ``product_flag`` through its fanout to
+every Booth row (2.8 ns with buffers), six full adders (7.9 ns, 1.1 to 1.5 ns
+each) and the partial-sum register's reset gate (1.1 ns). Global routing had
+3,496 congested tiles after ten rounds (2,179 horizontal, 1,317 vertical), at
+the mouths of the west macro gap and of the middle gap and in the west band,
+against full-8's 136, and was stopped. With the same wire in less placeable
+area, the narrower gaps and band are not routable.
+
+Two changes followed: a lane loads its coefficient registers with zero when
+it is not active, which takes the active flag off the rows, and the partial
+sums take no reset (both in the compressor change, specification "Lanes and
+template reads" and "Product-sum"; bench 16 of 16, mutants as above, reset
+111 of 111). The west band and the middle gap went back to the plan's 200 and
+170 um, so that the macro rows set the outline, and the outline script now
+ignores the utilization target where they do (it had taken a die whose
+template edge lay 6.52 um inside its global-route tile instead of 0.88).
+
+full-9 and full-10: the plan's widths
+-------------------------------------
+
+Both ran the final version of the compressor change at 8 threads from the same
+synthesis and floorplan: 54,112 cells, 426,473 um2 at the start (scan flops
+counted), core 3,252.66 x 1,079.84 um (399 rows, aspect 3.012), die 3,272.90 x
+1,117.92 um = 3,658,776 um2 (within the goal of 3,688,000), the template
+row's edge 0.88 um inside its tile, channel 246.8 um high. The macro rows set
+the outline and the start is 36.21% (38.47% once placed), which misses the 46%
+target. full-9 placed at the target density of 0.50, full-10 at 0.42.
+
+::
+
+    full-9
+    3_placed slow setup WNS -0.389 ns TNS -0.76 ns, fast hold WNS 0.029 ns TNS 0.00 ns
+    4_cts slow setup WNS 0.053 ns TNS 0.00 ns, fast hold WNS 0.052 ns TNS 0.00 ns
+    met1 302496 171267 56.62% 76 | met2 255854 156596 61.21% 134
+    met3 249732 123463 49.44% 83 | met4 165483  44013 26.60%  19
+    Total 973565 495339 50.88% 312, wirelength 4674798 um
+    Guide check: 558974 guides read, 22 inside a macro on an obstructed layer, 18 nets
+    5_global_route slow setup WNS -0.362 ns TNS -10.69 ns, fast hold WNS 0.050 ns TNS 0.00 ns
+
+    full-10
+    3_placed slow setup WNS 0.577 ns TNS 0.00 ns, fast hold WNS 0.025 ns TNS 0.00 ns
+    4_cts slow setup WNS 0.056 ns TNS 0.00 ns, fast hold WNS 0.052 ns TNS 0.00 ns
+    met1 302458 159611 52.77%  0 | met2 255854 134250 52.47%  33
+    met3 249732 119457 47.83%  7 | met4 165483  34012 20.55%   2
+    Total 973527 447330 45.95% 42, wirelength 4155621 um
+    Guide check: 493984 guides read, 0 inside a macro on an obstructed layer, 0 nets
+    5_global_route slow setup WNS -0.980 ns TNS -24.32 ns, fast hold WNS 0.050 ns TNS 0.00 ns
+
+At 0.50 the placer packed clusters to the target and left the rest of the
+channel empty: full-9's first route had more overflow than full-8's (312
+against 28), at the mouths of the west macro gap (x = 850 to 1,000 um) and of
+the middle gap's east side (x = 1,800 um), where the cuts carry 720 and 768
+nets (545 and 712 in full-8). At 0.42 the cells spread over the channel again:
+half-perimeter wire 2.31 million um (2.48 in full-9, 2.73 in full-8), the
+global route's demand 447,330 against 504,213 in full-8, met1 at 52.8% with
+no overflow, 42 overflow in all (met2 33, 36 of the 37 tiles left after 30
+rounds vertical, along the template macros' pin edge), and no guide inside an
+SRAM.
+
+============================== ============ ============ ============
+Figure                         full-8       full-9       full-10
+============================== ============ ============ ============
+cells after synthesis          84,416       54,112       54,112
+start of placement             46.17%       36.21%       36.21%
+die (um2)                      3,684,396    3,658,776    3,658,776
+placement target density       0.50         0.50         0.42
+half-perimeter wire (um)       2,730,371    2,475,010    2,312,241
+placed setup (ns)              -0.022       -0.389       +0.577
+setup after the clock tree     +0.139       +0.053       +0.056
+first route overflow           28           312          42
+first route demand             504,213      495,339      447,330
+guides inside an SRAM          0            22           0
+setup at global routing (ns)   -0.093       -0.362       -0.980
+============================== ============ ============ ============
+
+Setup at full-10's global route misses on 34 endpoints (a timing run of its
+database: 31 of them ``u_input/profile_threshold``, the 32 registers that
+take the threshold at a profile's first bin; two of ``u_tile_1/chain_out``,
+-0.29 and -0.06 ns; ``u_input``'s profile enable, -0.06 ns). The threshold
+registers sit beside the register file in the west band, with the sample
+they copy, while the accept condition that loaded them comes from the input
+stage at the north gap, 1.3 mm east, through about 6 ns of buffers. The
+threshold is read only after the first bin, so it now follows the sample
+while the bin count stands at zero, and the count alone is early. Tile 1's
+stage reaches its partial-sum register late because its lane 0 lies east of
+the middle gap (median x = 1,825 um, the gap ending at 1,834 um), drawn
+toward the final sum, which the placer put over T2 (median x = 2,297 um).

@@ -23,31 +23,29 @@ the whole `signoff run` and the project's own checks, with SIGNOFF FAIL on
 seven checks that all follow from a detailed route bounded to rounds 0 to 4
 (39,758 router markers). Every miss is listed in `signoff/pending`.
 
-Since then the channel between the macro rows has lost its own met4 stripes,
-whose via stacks cut its met3 tracks (`runs/grid-2.rst`), the outline starts
-at 46% in a smaller die, the skid buffer and BUSY keep the late link inputs off
-wide enables, each SRAM's unused port-1 clock is held low, and one buffer
-write bus serves all four buffer macros. Run `full-4` took the grid and
-outline through two rounds of detailed routing (`runs/full-4.rst`): overflow
-fell from 392 to 268 and the router's markers by 12 to 13%, while met1, where
-the cells' pins are, still holds about 77,000 of them. Run `place-8`
-(`runs/place-8.rst`) counted the nets across vertical cuts of the channel: over
-tiles 0 and 1 they reach 700 to 790 against about 450 to 640 over tiles 2 and
-3, because 250 to 300 links between the west units, the buffer macros and the
-tiles cross there, and that is where the overflow and the markers stand. Its
-run `p8e` (the RTL of 836ea33 with the flow of this commit) ended the first global route with
-165 overflow (296 in full-5) and met setup at global routing (+0.051 ns, hold
-+0.052 ns), and then the new guide check stopped the flow: 19 guides of 11
-nets lie inside two SRAMs, the cause of full-3's SRAM-edge faults
-(`runs/lvs-1.rst`). Moving whole units into the middle gap's stubs made it
-worse and is not used. Run `full-7` put coefficients and template writes on
-one registered bus: east-west overflow fell by half (181 overflow in all) and
-setup rose to +0.664 ns after the clock tree, but the bus registers made the
-die 3,692,147 um2, over the goal. This commit has the bus without those
-registers (2e5ffd6), whose die is back at 3,684,396 um2 (run `full-8`,
-synthesis and floorplan; CI placed it at 46.17% with -0.022 ns). Until
-global routing leaves no guide inside an SRAM, `make signoff` stops at the
-global-route step.
+Since then the channel between the macro rows has lost its own met4 stripes
+(`runs/grid-2.rst`), the skid buffer and BUSY keep the late link inputs off
+wide enables, each SRAM's unused port-1 clock is held low, one buffer write
+bus serves all four buffer macros, and coefficients and template writes share
+one bus. None of that made the channel routable at a 46% start: full-8's
+first global route ended with 28 overflow, but its detailed route still left
+83,353 markers after round 1, 58,504 of them met1 shorts, and more met1
+reserve in global routing overflowed the channel by thousands of tiles
+(`runs/full-9.rst`).
+
+The cause was the tiles' carry-save stages: the flow's delay-oriented mapping
+had turned each of their full adders into about ten small gates, 40,000 of
+the 84,416 cells. The compressor change builds them from the kit's full- and
+half-adder cells (`rtl/nlc_csa.sv`): 54,112 cells. With the plan's west band
+and gaps the macro rows now set the outline, and the start falls to 36.21%,
+which misses the 46% target (narrowing the band and the middle gap to reach
+46% did not route, run `fa-1`). Run `full-10`, at a placement target density
+of 0.42, ended the first global route with 42 overflow (met1 none; 36 of the
+last 37 congested tiles vertical at the template macros' pin edge), no guide
+inside an SRAM, and setup -0.980 ns at global routing on the input stage's
+threshold registers, which this commit loads from the bin count alone. Its
+detailed routing has not yet been judged, so `make signoff` is not yet known
+to pass global routing's guide check on this commit's placement.
 The routed sign-off figures below are still `full-3`'s.
 
 | Target | Specification | Measured | Run |
@@ -62,10 +60,10 @@ The routed sign-off figures below are still `full-3`'s.
 | Clock slew | 150 ps at the typical corner | 155.96 ps on 24 of 5,968 pins | full-3 |
 | Power | reported | 127.2 mW on the bench workload | full-3 |
 | Static IR drop | 3% per rail | 0.48% (8.66 mV) at the typical corner | full-3 |
-| Cells | about 38,000 planned, corrected to 84,000 | 84,416 after synthesis (84,297 in p8e, 83,860 in full-3) | full-8 |
+| Cells | about 38,000 planned, corrected to 54,000 | 54,112 after synthesis (84,416 in full-8 before the compressor change) | full-10 |
 | SRAMs | eight 512x32 | 8 (`LANES` = 8) | full-3 |
-| Starting utilization | 46% | 46.17% (core 3259.56 x 1085.28 um) | CI of 78b71da |
-| Die area | at most 3,688,000 um2 | 3,684,396 um2 (3279.80 x 1123.36 um) | full-8 (floorplan), p8e |
+| Starting utilization | 46% | 36.21% (core 3252.66 x 1079.84 um): not met, the macro rows set the outline (46.17% in full-8 before the compressor change) | full-10 |
+| Die area | at most 3,688,000 um2 | 3,658,776 um2 (3272.90 x 1117.92 um) | full-10 |
 | Latency, first bin in to first bin out | at most 1,400 cycles | 1,331 | bench workload |
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants, bench of this commit |
@@ -73,18 +71,18 @@ The routed sign-off figures below are still `full-3`'s.
 | Skew within `clk` | 0.7 ns | 0.999 ns on the routed database (0.529 ns with placement parasitics) | full-2 |
 | Insertion delay of `clk` | 3.5 ns | 4.141 ns on the routed database (3.176 ns with placement parasitics) | full-2 |
 | Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have 206.3 um of wire below met3 away from pins | full-2 |
-| Global-route overflow | none before detailed routing | 165 in the first route (296 in full-5, 392 in full-3); the guide check then stops the flow on 19 guides inside two SRAMs | p8e |
-| Setup at global routing | slack at least 0 | +0.051 ns, hold +0.052 ns (full-4: -1.224 ns from `in_valid` into the skid buffer's entries, fixed in acd5eaf) | p8e |
+| Global-route overflow | none before detailed routing | 42 in the first route, no guide inside an SRAM (28 in full-8 at 46%, 312 in full-9 at a density of 0.50) | full-10 |
+| Setup at global routing | slack at least 0 | -0.980 ns on 34 endpoints, 31 of them the threshold registers that this commit loads from the bin count; hold +0.050 ns | full-10 |
 | Scan shift, every chain | passes | 8 of 8 chains of the final netlist (839 to 840 flops on `clk`, 90 on `rclk`) | full-2 |
 | Four-state reset, Icarus | no control output unknown | 111 of 111 checks | full-2 |
 
 Figures of `full-2` come from the flow of 154dece, those of `full-3` and
-`grid-1` from 3896a36, which has the same flow, those of `full-5` from
-acd5eaf, those of `full-4` from 18be0d5, those of `p8e` from 836ea33 with
-the south stub left empty, which is the flow of 41c73a4 and later, and those of
-`full-7` from 69bfc3b. This commit's RTL (2e5ffd6) has been through the
-function checks, synthesis and floorplan only. Mutant and coverage figures are from `signoff run --only
-coverage,mutants` on the bench of 747a166. Every SRAM timing figure
+`grid-1` from 3896a36, which has the same flow, those of `full-4` from
+18be0d5, those of `full-8` from 2e5ffd6, and those of `full-10` from the
+RTL of the compressor change with this commit's flow (the threshold
+registers still loaded on the accept condition). This commit's RTL has been
+through the function checks only. Mutant and coverage figures are from
+`signoff run --only coverage,mutants` on the bench and RTL of this commit. Every SRAM timing figure
 rests on the typical-only SRAM view, so it is an estimate. Runs and their
 records are in `runs/`.
 
@@ -92,29 +90,26 @@ Closed: the trial netlist (specification, model, full RTL, testbench,
 constraints, qualification script, flow through placement, CI), the five
 cases of the second plan review (`doc/design_review.rst`, S1 to S5), the
 first full pass (scan, clock tree, routing, GDS, views, the complete sign-off
-run, the own checks, `make signoff` from a clean checkout), the outline at
-46% starting utilization within the die goal, the bench's random runs that
-could hang, hand-off views whose Liberty arcs carry the derates, and a
+run, the own checks, `make signoff` from a clean checkout), the die within
+its goal, the bench's random runs that could hang, hand-off views whose Liberty arcs carry the derates, and a
 global-route check that stops the flow on guides inside an SRAM. Open:
-global routing without overflow, detailed routing to no markers, and with it
+the 46% start, global routing without overflow, detailed routing to no markers, and with it
 antenna repair, the timing ECO on the routed database, DRC, LVS and the
 clock targets, and release 1.0. Known items:
 
-- Detailed routing converges slowly. The channel's east-west wires have only
-  met1 and met3 and used 95 to 101% of their tracks (`runs/route-2.rst`).
-  Taking the channel's own met4 stripes away freed met3 (grid-2, full-4), and
-  most markers now stand on met1 among the cells' pins. The flow no longer
-  bounds the router's rounds (`NLC_DRT_END_ITER`), and routing to the end does
-  not yet fit in a session.
-- Global routing ends with 165 overflow in p8e's first route, in two columns
-  across the channel (the west macro gap and the east end of tile 1), and the
-  guide check (`flow/guide_check.tcl`) stops the flow on the guides that the
-  route leaves inside two SRAMs. Over tiles 0 and 1 the nets across a cut of
-  the channel reach 700 to 790, 250 to 300 of them links between the west
-  units, the buffer macros and the tiles (`runs/place-8.rst`,
-  `runs/congestion_p8e.png`). The grid, the outline, units moved into the
-  stubs and one buffer write bus have been tried; fewer links need an RTL or
-  floorplan change to the plan.
+- Detailed routing converges slowly. Until the compressor change the
+  channel's east-west wires had only met1 and met3 and used 95 to 101% of
+  their tracks (`runs/route-2.rst`), and most markers stood on met1 among the
+  cells' pins (full-4, full-8). The flow no longer bounds the router's rounds
+  (`NLC_DRT_END_ITER`), and routing to the end has not yet fitted in a
+  session.
+- Global routing ends with 42 overflow in full-10's first route, 36 of the
+  last 37 congested tiles vertical along the template macros' pin edge. At a
+  46% start no run has routed: the grid, the outline, units moved into the
+  stubs, two shared buses and more met1 reserve were tried (runs grid-1 to
+  full-8, layers-1), and with the full-adder cells at 46% the narrower band
+  and gap congested the gaps' mouths (fa-1). The start therefore stands at
+  36.21%, set by the macro rows, and stays open.
 - Antenna repair and the timing ECO run only on a route without markers,
   because one antenna round on the unfinished route raised the markers from
   102,123 to 252,770 (`runs/full-1.rst`).
@@ -140,7 +135,7 @@ clock targets, and release 1.0. Known items:
 - OpenROAD's timing model leaves the SDC's derates out, so the view writer
   times every arc again with them (run `views-1`, doc/integration.rst). The
   clock-to-output arcs give the latest arrival only.
-- Two control mutants survive (signoff numbers 92 and 100: `start` inverted
+- Two control mutants survive (signoff numbers 94 and 102 on this RTL, 92 and 100 before the compressor change: `start` inverted
   where `u_seq` takes `profile_chan` and `profile_enabled`). The output stage
   reads both only when a profile's first result arrives, nine cycles after its
   start, and no snapshot can reload the shadow set sooner, so the mutants give
