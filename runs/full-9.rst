@@ -201,3 +201,35 @@ while the bin count stands at zero, and the count alone is early. Tile 1's
 stage reaches its partial-sum register late because its lane 0 lies east of
 the middle gap (median x = 1,825 um, the gap ending at 1,834 um), drawn
 toward the final sum, which the placer put over T2 (median x = 2,297 um).
+
+Detailed routing of full-10 (for information)
+---------------------------------------------
+
+full-10's global route (42 overflow, setup -0.980 ns) went on to detailed
+routing at 10 threads in its own build folder, for information only, beside
+the CI run below and the start of full-11:
+
+======= ============== ================= ========== ======================
+Round   full-10        met1 shorts       Minutes    full-8 (14 threads)
+======= ============== ================= ========== ======================
+0       49,997         29,356            13.0       95,966 (60,534)
+1       34,345         25,020            12.8       83,353 (58,504)
+2       30,852         22,699            13.3       stopped
+======= ============== ================= ========== ======================
+
+The router's markers halved against full-8 in round 0 and fell to 41% of
+full-8's in round 1, with 3.15 million um of wire (3.60 in full-8). Later
+rounds are in the next record.
+
+CI and full-11
+--------------
+
+CI of 5eb1ab8 (this change, with the threshold registers loaded from the
+bin count) on a clean clone with an empty ``HOME``, beside full-10's detailed
+route at 10 threads: 7 passed in 1,439 s, the flow step 1,312 s of it
+(global placement 867 s). Its placement: start 36.23% (38.27% once placed),
+setup +0.497 ns, hold +0.026 ns; floorplan check 42 of 42, utilization
+"the macro rows set the outline, and the target is not met".
+
+Run full-11 is 5eb1ab8 through ``make grt`` and on in the main build folder at
+8 threads.

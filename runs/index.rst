@@ -86,8 +86,9 @@ fa-1            compressor global routing,      -0.039    -0.11     +0.051    3,
 full-9          compressor global routing,      -0.362    -10.69    +0.050    312        n/a   54,112 cells, start 36.21%,
                 change     stopped by the guide                                                density 0.50; 22 guides in
                            check                                                               SRAMs
-full-10         compressor global routing       -0.980    -24.32    +0.050    42         n/a   density 0.42, die 3,658,776
-                change                                                                         um2; threshold registers late
+full-10         compressor detailed routing     -0.980    -24.32    +0.050    42         n/a   density 0.42, die 3,658,776
+                change     rounds 0-2, for                                                     um2; 49,997, 34,345, 30,852
+                           information                                                         markers
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
