@@ -215,11 +215,19 @@ Round   full-10        met1 shorts       Minutes    full-8 (14 threads)
 0       49,997         29,356            13.0       95,966 (60,534)
 1       34,345         25,020            12.8       83,353 (58,504)
 2       30,852         22,699            13.3       stopped
+3       9,235
+4       3,131
+5       1,354
+6       796
+7       491
+8       391
+9       254
+10      124
 ======= ============== ================= ========== ======================
 
 The router's markers halved against full-8 in round 0 and fell to 41% of
-full-8's in round 1, with 3.15 million um of wire (3.60 in full-8). Later
-rounds are in the next record.
+full-8's in round 1, with 3.15 million um of wire (3.60 in full-8), and then
+converged: route-2 had 54,263 after round 3 and 18,167 after round 8.
 
 CI and full-11
 --------------
@@ -233,3 +241,26 @@ setup +0.497 ns, hold +0.026 ns; floorplan check 42 of 42, utilization
 
 Run full-11 is 5eb1ab8 through ``make grt`` and on in the main build folder at
 8 threads.
+
+::
+
+    full-11 (5eb1ab8, main build, 8 threads; 53,941 cells after synthesis)
+    3_placed slow setup WNS 0.497 ns TNS 0.00 ns, fast hold WNS 0.026 ns TNS 0.00 ns
+    4_cts slow setup WNS 0.062 ns TNS 0.00 ns, fast hold WNS 0.051 ns TNS 0.00 ns
+    met1 302474 158299 52.33%  3 | met2 255854 132553 51.81%  94
+    met3 249732 112690 45.12%  6 | met4 165483  32309 19.52%   9
+    Total 973543 435851 44.77% 112, wirelength 4067681 um
+    5_global_route slow setup WNS -0.517 ns TNS -1.21 ns, fast hold WNS 0.051 ns TNS 0.00 ns
+    Guide check: 487752 guides read, 2 inside a macro on an obstructed layer, 2 nets
+    u_seq/net12745 met1 u_buffer_1/u_macro (1628.40 683.10) - (1635.30 690.00)
+    g_tile_3.u_tile_3/u_lane_0/net8897 met2 u_tile_2/u_template/u_macro (1835.40 427.80) - (1842.30 434.70)
+
+The threshold registers no longer miss. The first route's demand fell again
+(435,851), but its overflow rose to 112, 94 of it on met2 in vertical tiles
+along the template macros' pin edge, and two guides lie in the corners of B1
+and T2 at the middle gap's mouth, so the guide check stopped the step and no
+global-route database was written. The worst path now ends at tile 1's
+partial-sum register: six full adders from lane 0 (7.98 ns) and then a long
+wire to the register, which the placer put beside the final sum over T2
+(clock tap 5, east of the gap), with 0.77 ns of setup time at its slow input
+slope.

@@ -89,6 +89,9 @@ full-9          compressor global routing,      -0.362    -10.69    +0.050    31
 full-10         compressor detailed routing     -0.980    -24.32    +0.050    42         n/a   density 0.42, die 3,658,776
                 change     rounds 0-2, for                                                     um2; 49,997, 34,345, 30,852
                            information                                                         markers
+full-11         5eb1ab8    global routing,      -0.517    -1.21     +0.051    112        n/a   2 guides in the corners of B1
+                           stopped by the guide                                                and T2; tile 1's partial sum
+                           check                                                               late
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``

@@ -43,9 +43,13 @@ which misses the 46% target (narrowing the band and the middle gap to reach
 of 0.42, ended the first global route with 42 overflow (met1 none; 36 of the
 last 37 congested tiles vertical at the template macros' pin edge), no guide
 inside an SRAM, and setup -0.980 ns at global routing on the input stage's
-threshold registers, which this commit loads from the bin count alone. Its
-detailed routing has not yet been judged, so `make signoff` is not yet known
-to pass global routing's guide check on this commit's placement.
+threshold registers, which this commit loads from the bin count alone. Its detailed
+route, run for information, fell from 49,997 markers in round 0 to 9,235 in
+round 3 and 124 in round 10 (full-8: 95,966 and 83,353 in rounds 0 and 1).
+Run `full-11`, this commit in the main build, met setup after the clock tree
+(+0.062 ns), but its first global route ended with 112 overflow and two
+guides in the corners of two SRAMs at the middle gap's mouth, so `make
+signoff` on this commit stops at the guide check (`runs/full-9.rst`).
 The routed sign-off figures below are still `full-3`'s.
 
 | Target | Specification | Measured | Run |
