@@ -11,6 +11,27 @@ proc nlc_repair_route { drc_report } {
   detailed_route -output_drc $drc_report -droute_end_iter $::env(NLC_DRT_REPAIR_END_ITER) -verbose 1
 }
 
+# The routed database is kept before any repair, so that a failed round costs no route.
+write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+
+# The clock trunk and gate-tap nets are held against resizing and repeaters
+# (flow/clock_trunk_build.tcl), and repair_antennas stops on a held net (ODB-0373,
+# run full-10). They are released for each repair and held again after it.
+proc nlc_repair_antennas { } {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isDoNotTouch] } {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
+  repair_antennas
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  puts "Antenna repair: [llength $held] held nets released for the repair and held again"
+}
+
 set markers [nlc_route_markers]
 if { $markers > 0 } {
   puts "Antenna repair skipped: detailed routing left markers ($markers or more in its report);\
@@ -23,7 +44,7 @@ if { $markers > 0 } {
     if { $violations == 0 } {
       break
     }
-    repair_antennas
+    nlc_repair_antennas
     nlc_repair_route $::env(REPORTS_DIR)/5_2_antenna_drc_$round.rpt
     incr round
   }
