@@ -127,7 +127,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(NLC_FLOW)/route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(NLC_FLOW)/global_route_report.tcl
-export NLC_ROUTE_LAYER_ADJUSTMENT ?= met1 0.25 met2 0.3 met3 0.1 met4 0.1
+# With the compressor change met2 is at 52% and its overflow lies along the template
+# macros' pin edge: a met2 reserve of 0.2 instead of 0.3 took full-11's placement from
+# 112 overflow and two guides inside SRAMs to 26 and none (run full-12).
+export NLC_ROUTE_LAYER_ADJUSTMENT ?= met1 0.25 met2 0.2 met3 0.1 met4 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Antenna repair waits for detailed routing. At global routing its first round put in

@@ -46,9 +46,10 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # With the stock 0.2 on every layer the global router ended near 600 overflow at the
 # mouths of the middle gap and the west band while met4 stayed three quarters empty.
 # The detailed router's markers then sat on met1 and met2 in the lanes, where met2 was
-# nearly full and met4 half empty, so met2 keeps more reserve to move north-south wire
-# up to met4 (NLC_ROUTE_LAYER_ADJUSTMENT). More reserve on met1 overflowed the channel,
-# whose east-west nets have only met1 and met3.
+# nearly full and met4 half empty, so met2 kept more reserve (0.3) to move north-south
+# wire up to met4. More reserve on met1 overflowed the channel, whose east-west nets
+# have only met1 and met3. Since the compressor change the lanes no longer fill met2,
+# and its reserve is 0.2 (NLC_ROUTE_LAYER_ADJUSTMENT, run full-12).
 foreach { layer adjustment } $::env(NLC_ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
