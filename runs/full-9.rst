@@ -264,3 +264,28 @@ partial-sum register: six full adders from lane 0 (7.98 ns) and then a long
 wire to the register, which the placer put beside the final sum over T2
 (clock tap 5, east of the gap), with 0.77 ns of setup time at its slow input
 slope.
+
+full-12: met2 reserve 0.2
+-------------------------
+
+full-11's overflow lay on met2 (94 of 112), in vertical tiles along the
+template macros' pin edge, while met2 as a whole was at 52% and met4 at 20%.
+The met2 reserve of 0.3 dates from route-3, when the lanes' small gates filled
+met2 to 94% in the marker spots; the compressor change took those gates away.
+full-11's clock-tree database was routed globally again with met2 at 0.2
+(3 threads), and the flow takes that setting from fb800f7:
+
+::
+
+    met1 302474 156708 51.81%  4 | met2 304171 138091 45.40%  22
+    met3 249732 116225 46.54%  0 | met4 165483  28465 17.20%   0
+    Total 1021860 439489 43.01% 26, wirelength 4078224 um
+    Guide check: 481734 guides read, 0 inside a macro on an obstructed layer, 0 nets
+    5_global_route slow setup WNS -0.212 ns TNS -0.21 ns, fast hold WNS 0.053 ns TNS 0.00 ns
+
+Congested tiles after 10, 20 and 30 rounds: 142, 49 and 26, against 183, 114
+and 111 at 0.3. The one endpoint that misses is tile 1's partial-sum register
+again (``u_tile_1/chain_out[0][46]``, -0.21 ns). Run full-12 is this global
+route, taken on through detailed routing at 14 threads and ``make signoff``
+(fb800f7; the stages up to the clock tree are full-11's, whose flow they
+share).

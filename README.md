@@ -49,7 +49,12 @@ round 3 and 124 in round 10 (full-8: 95,966 and 83,353 in rounds 0 and 1).
 Run `full-11`, this commit in the main build, met setup after the clock tree
 (+0.062 ns), but its first global route ended with 112 overflow and two
 guides in the corners of two SRAMs at the middle gap's mouth, so `make
-signoff` on this commit stops at the guide check (`runs/full-9.rst`).
+signoff` stopped at the guide check (`runs/full-9.rst`). Its overflow lay on
+met2 at the template macros' pin edge, and with met2's global-route reserve
+at 0.2 instead of 0.3 (this commit) the same placement routes globally with
+26 overflow and no guide inside an SRAM, missing setup by 0.212 ns at one
+partial-sum register of tile 1 (run `full-12`, which goes on through detailed
+routing and `make signoff`).
 The routed sign-off figures below are still `full-3`'s.
 
 | Target | Specification | Measured | Run |
@@ -75,8 +80,8 @@ The routed sign-off figures below are still `full-3`'s.
 | Skew within `clk` | 0.7 ns | 0.999 ns on the routed database (0.529 ns with placement parasitics) | full-2 |
 | Insertion delay of `clk` | 3.5 ns | 4.141 ns on the routed database (3.176 ns with placement parasitics) | full-2 |
 | Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have 206.3 um of wire below met3 away from pins | full-2 |
-| Global-route overflow | none before detailed routing | 42 in the first route, no guide inside an SRAM (28 in full-8 at 46%, 312 in full-9 at a density of 0.50) | full-10 |
-| Setup at global routing | slack at least 0 | -0.980 ns on 34 endpoints, 31 of them the threshold registers that this commit loads from the bin count; hold +0.050 ns | full-10 |
+| Global-route overflow | none before detailed routing | 26 in the first route, no guide inside an SRAM (42 in full-10, 112 in full-11 with met2's reserve at 0.3, 28 in full-8 at 46%) | full-12 |
+| Setup at global routing | slack at least 0 | -0.212 ns at one endpoint (tile 1's partial sum), hold +0.053 ns (full-10: -0.980 ns on the threshold registers, fixed in 044ffbd) | full-12 |
 | Scan shift, every chain | passes | 8 of 8 chains of the final netlist (839 to 840 flops on `clk`, 90 on `rclk`) | full-2 |
 | Four-state reset, Icarus | no control output unknown | 111 of 111 checks | full-2 |
 
@@ -107,8 +112,8 @@ clock targets, and release 1.0. Known items:
   cells' pins (full-4, full-8). The flow no longer bounds the router's rounds
   (`NLC_DRT_END_ITER`), and routing to the end has not yet fitted in a
   session.
-- Global routing ends with 42 overflow in full-10's first route, 36 of the
-  last 37 congested tiles vertical along the template macros' pin edge. At a
+- Global routing ends with 26 overflow in full-12's first route (met2 22,
+  met1 4), in vertical tiles along the template macros' pin edge. At a
   46% start no run has routed: the grid, the outline, units moved into the
   stubs, two shared buses and more met1 reserve were tried (runs grid-1 to
   full-8, layers-1), and with the full-adder cells at 46% the narrower band
