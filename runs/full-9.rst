@@ -289,3 +289,32 @@ again (``u_tile_1/chain_out[0][46]``, -0.21 ns). Run full-12 is this global
 route, taken on through detailed routing at 14 threads and ``make signoff``
 (fb800f7; the stages up to the clock tree are full-11's, whose flow they
 share).
+
+full-13: partial-sum registers beside their stage (branch, not taken)
+---------------------------------------------------------------------
+
+Branch ``partial-sum-registers`` (41ac306, on fb800f7) moves each partial-sum
+register whose output reaches the final sum onto the cell that drives its D
+pin after global placement (224 of 448 registers: tiles 1 and 2), so that the
+long wire to the final sum falls in the final sum's three levels instead of
+after the stage's six. Run full-13 took it from full-11's floorplan through
+global routing (8 threads, global routing at 2):
+
+::
+
+    3_placed slow setup WNS 0.526 ns TNS 0.00 ns, fast hold WNS 0.026 ns TNS 0.00 ns
+    4_cts slow setup WNS 0.065 ns TNS 0.00 ns, fast hold WNS 0.051 ns TNS 0.00 ns
+    met1 302561 160791 53.14%  8 | met2 304171 144585 47.53%  67
+    met3 249732 116255 46.55% 28 | met4 165483  28208 17.05%   8
+    Total 1021947 449839 44.02% 111
+    5_global_route slow setup WNS 0.041 ns TNS 0.00 ns, fast hold WNS 0.051 ns TNS 0.00 ns
+    Guide check: 490812 guides read, 5 inside a macro on an obstructed layer, 5 nets
+
+Setup is met at global routing, but the first route's overflow rose to 111
+and all five guides lie in the four SRAM corners at the middle gap's mouth
+(B1 and T1 at x = 1,628 to 1,635 um, T2 and B2 at x = 1,835 to 1,856 um), so
+the guide check stopped the step. The same corners held full-11's two guides:
+the mouth of the middle gap, where the stubs' nets turn into the channel, is
+where the placement's run-to-run spread decides between a clean global route
+and guides inside an SRAM. The branch is kept for the next run together with
+relief at those corners; it is not merged.
