@@ -323,3 +323,17 @@ the mouth of the middle gap, where the stubs' nets turn into the channel, is
 where the placement's run-to-run spread decides between a clean global route
 and guides inside an SRAM. The branch is kept for the next run together with
 relief at those corners; it is not merged.
+
+What lies at the mouth: of full-13's 48 congested tiles between x = 1,550 and
+1,950 um, the nets are mostly tile 1's (102 mentions), repair buffers' (45),
+the output stage's (35), the sequencer's (27), the input stage's (23), the
+final sum's (17) and the partial sum from tile 1 (``chain_i``, 15). In
+full-11's placement every net of the final sum with fewer than 20 pins meets
+cells near x = 2,150 to 2,400 um: tile 2 (235 pins, median x = 2,389 um),
+tile 1 (196, 2,144, its partial-sum registers), the output stage (143, 2,189)
+and the sequencer (74, 2,213). The final sum, the output stage and the
+registers that feed them form one cluster over T2 instead of at the middle
+gap, where the plan puts them and where the output pins are, and tile 1's
+logic follows them across the gap's mouth. Anchoring that cluster at the gap
+is the next step; moving tile 1's registers after global placement (full-13)
+leaves the cluster where it is.
