@@ -295,6 +295,24 @@ route, taken on through detailed routing at 14 threads and ``make signoff``
 (fb800f7; the stages up to the clock tree are full-11's, whose flow they
 share).
 
+Its detailed route reached no markers after round 19, in 6,759 s at 14
+threads (beside full-13's and full-14's placements at low priority):
+
+=========== =========================================================
+Rounds      Markers at the end of each round
+=========== =========================================================
+0 to 4      51,462, 36,325, 33,212, 10,711, 4,141
+5 to 9      2,181, 1,426, 1,069, 732, 609
+10 to 14    282, 144, 47, 45, 45
+15 to 19    45, 1, 1, 1, 0
+=========== =========================================================
+
+The last 45 stood in round 15 at two spots: met1 shorts and spacing among the
+CORDIC's cells at x = 197 um, y = 458 um (the west band's edge by T0's
+halo), and in tile 1's lane 1 at x = 1,540 to 1,606 um. Antenna repair then
+found 678 nets over the ratio (801 pins) and put in its diodes, releasing the
+12 held clock nets for it.
+
 full-13: partial-sum registers beside their stage (branch, not taken)
 ---------------------------------------------------------------------
 

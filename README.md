@@ -53,8 +53,10 @@ signoff` stopped at the guide check (`runs/full-9.rst`). Its overflow lay on
 met2 at the template macros' pin edge, and with met2's global-route reserve
 at 0.2 instead of 0.3 (this commit) the same placement routes globally with
 26 overflow and no guide inside an SRAM, missing setup by 0.212 ns at one
-partial-sum register of tile 1 (run `full-12`, which goes on through detailed
-routing and `make signoff`).
+partial-sum register of tile 1 (run `full-12`). Its detailed route ended
+with no markers after round 19 (6,759 s at 14 threads), the first clean
+route of the block since the records began; antenna repair, the timing ECO,
+fill, GDS, the views and the sign-off run follow it in the same run.
 The routed sign-off figures below are still `full-3`'s.
 
 | Target | Specification | Measured | Run |
@@ -62,7 +64,7 @@ The routed sign-off figures below are still `full-3`'s.
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical fail | full-3 |
 | Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -1.291 ns in func, 102 of 12,261 endpoints (signoff); -0.101 ns at global routing | full-3 |
 | Hold, ff_n40C_1v95 | slack at least 0 | +0.057 ns (signoff) | full-3 |
-| Detailed-route markers | none | 39,758 after round 4, the flow's bound then (full-3); 89,070 after round 1 against full-3's 102,123 (full-4) | full-3, full-4 |
+| Detailed-route markers | none | none after round 19 (51,462 after round 0); full-10 likewise after round 13 (full-3: 39,758 after round 4, the flow's bound then) | full-12 |
 | Antennas | none | 796 nets over the ratio; repair waits for a clean route | full-3 |
 | DRC, LVS | clean | 3 of 16 and 8 of 10 items pass, where the markers stand | full-3 |
 | Slew and capacitance | within limits | 1,357 slew and 22 capacitance pins over at the slow corner | full-3 |
@@ -106,12 +108,11 @@ the 46% start, global routing without overflow, detailed routing to no markers, 
 antenna repair, the timing ECO on the routed database, DRC, LVS and the
 clock targets, and release 1.0. Known items:
 
-- Detailed routing converges slowly. Until the compressor change the
-  channel's east-west wires had only met1 and met3 and used 95 to 101% of
-  their tracks (`runs/route-2.rst`), and most markers stood on met1 among the
-  cells' pins (full-4, full-8). The flow no longer bounds the router's rounds
-  (`NLC_DRT_END_ITER`), and routing to the end has not yet fitted in a
-  session.
+- Detailed routing now converges: full-10 and full-12 reached no markers
+  after rounds 13 and 19 (95 and 113 minutes). Until the compressor change
+  the channel's east-west wires had used 95 to 101% of their tracks
+  (`runs/route-2.rst`), and most markers stood on met1 among the cells' pins
+  (full-4, full-8).
 - Global routing ends with 26 overflow in full-12's first route (met2 22,
   met1 4), in vertical tiles along the template macros' pin edge. At a
   46% start no run has routed: the grid, the outline, units moved into the
