@@ -355,3 +355,16 @@ gap, where the plan puts them and where the output pins are, and tile 1's
 logic follows them across the gap's mouth. Anchoring that cluster at the gap
 is the next step; moving tile 1's registers after global placement (full-13)
 leaves the cluster where it is.
+
+full-14: the stubs at 40% (branch, stopped)
+-------------------------------------------
+
+On the branch of full-13, with the middle-gap stubs capped at 40% instead of
+15% during global placement (``NLC_STUB_DENSITY=40``), so that the output
+stage and the final sum could sit in the south gap as the plan places them:
+the output stage moved into the south stub (median x = 1,748 um, y = 404 um)
+and the input stage deeper into the north stub, but the final sum stayed over
+T2 (median x = 2,250 um) and tile 1's lane 0 east of the gap (1,877 um).
+Placed setup +0.107 ns, after the clock tree +0.012 ns; global routing had
+312 and 200 congested tiles after 10 and 20 rounds (full-12: 142 and 49) and
+was stopped. Not taken.
