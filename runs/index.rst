@@ -99,6 +99,8 @@ full-12         fb800f7    detailed routing     -0.212    -0.21     +0.053    26
 full-13         41ac306    global routing,      +0.041    0.00      +0.051    111        n/a   partial-sum registers beside
                 (branch)   stopped by the guide                                                their stage; 5 guides in the
                            check                                                               middle gap's SRAM corners
+full-14         41ac306,   global routing,      +0.012    0.00      +0.051    200 tiles  n/a   stubs at 40%: final sum still
+                stubs 40%  stopped                                            (round 20)       over T2
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
