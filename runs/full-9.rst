@@ -311,7 +311,15 @@ The last 45 stood in round 15 at two spots: met1 shorts and spacing among the
 CORDIC's cells at x = 197 um, y = 458 um (the west band's edge by T0's
 halo), and in tile 1's lane 1 at x = 1,540 to 1,606 um. Antenna repair then
 found 678 nets over the ratio (801 pins) and put in its diodes, releasing the
-12 held clock nets for it.
+12 held clock nets for it. Legalizing the diodes moved cells under routed
+wires, and the router's incremental rounds 0 to 2 after it
+(``NLC_DRT_REPAIR_END_ITER``) left 32,001, 12,551 and 10,309 markers; the next
+antenna check found 84 nets over the ratio. The flow's repair after detailed
+routing therefore trades antenna violations for router markers on a route of
+this size. Either the router must run to the end after each repair round, or
+the diodes go in before detailed routing, as a global-route repair with
+margin (``repair_antennas`` after global routing, which took 52 minutes
+without an end on route-1's congested database and has not been tried since).
 
 full-13: partial-sum registers beside their stage (branch, not taken)
 ---------------------------------------------------------------------
