@@ -122,7 +122,11 @@ clock targets, and release 1.0. Known items:
   36.21%, set by the macro rows, and stays open.
 - Antenna repair and the timing ECO run only on a route without markers,
   because one antenna round on the unfinished route raised the markers from
-  102,123 to 252,770 (`runs/full-1.rst`).
+  102,123 to 252,770 (`runs/full-1.rst`). On full-12's clean route the first
+  round took the nets over the ratio from 678 to 84, but the diodes' moves
+  left 10,309 router markers after the flow's three incremental rounds, so
+  the repair needs the router to run to the end after it, or diodes placed
+  before detailed routing (`runs/full-9.rst`).
 - The timing ECO (flow/eco.tcl, before the filler cells) has run only on the
   flow's small example, where it sized cells and swapped pins to GDS. It does
   not buffer, and its hold repair has not been exercised.
