@@ -32,6 +32,11 @@ proc nlc_repair_antennas { } {
   puts "Antenna repair: [llength $held] held nets released for the repair and held again"
 }
 
+# The diodes are legalized with the placement padding of the tie cells and the lanes
+# (flow/padding.tcl): placed without it, they abutted five tie cells, and the timing
+# ECO's placement check then failed (DPL-0033, run full-12). Not yet run in the flow.
+source $::env(NLC_FLOW)/padding.tcl
+
 set markers [nlc_route_markers]
 if { $markers > 0 } {
   puts "Antenna repair skipped: detailed routing left markers ($markers or more in its report);\

@@ -65,6 +65,13 @@ if { $setup >= 0 && $hold >= 0 } {
   }
 
   source $::env(NLC_FLOW)/route_start.tcl
+  # The lanes' padding served placement and routing. On the routed database the
+  # antenna diodes already abut padded cells, and with the padding kept the placement
+  # check after the repair failed on 123 cells (run full-12), so it is released here;
+  # the tie cells keep theirs.
+  if { [info exists ::nlc_padded_cells] && [llength $::nlc_padded_cells] > 0 } {
+    set_placement_padding -instances [get_cells $::nlc_padded_cells] -left 0 -right 0
+  }
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
   # Sizing and pin swaps only: buffering builds its trees from global routes, and a
