@@ -376,3 +376,26 @@ T2 (median x = 2,250 um) and tile 1's lane 0 east of the gap (1,877 um).
 Placed setup +0.107 ns, after the clock tree +0.012 ns; global routing had
 312 and 200 congested tiles after 10 and 20 rounds (full-12: 142 and 49) and
 was stopped. Not taken.
+
+The antenna loop ended after its third round with 20 nets over the ratio and
+31,084 router markers (8,656 s for the whole step). ``make signoff`` then
+went on from that route. The timing ECO ran on the block for the first time:
+
+::
+
+    5_2_routed slow setup WNS -0.333 ns TNS -1.73 ns, fast hold WNS 0.050 ns TNS 0.00 ns
+    [INFO RSZ-0051] Resized 30 instances: 30 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0043] Swapped pins on 6 instances.
+    final | 0 | 30 | 0 | 0 | 6 | +0.0% | 0.040 | 0.0 | 0.0 | 1 | u_detect/s1_rows\[51\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    [WARNING DPL-0011] Padding check failed (123).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Setup went from -0.333 ns (27 endpoints, extracted from the routed wires) to
++0.040 ns by sizing and pin swaps, and the hold repair put in its first
+buffer. The placement check then failed on the lanes' padding, which the
+antenna diodes had not kept. With the padding released in the ECO (8adc8ab)
+a second try of the step failed on 6 cells: tie cells (conb_1) with antenna
+diodes abutting them, since the diodes were legalized without the tie cells'
+padding; the antenna step now sources the padding first, which has not yet
+run. The run ended there: no fill, GDS, views or signoff run.

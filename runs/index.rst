@@ -93,9 +93,11 @@ full-11         5eb1ab8    global routing,      -0.517    -1.21     +0.051    11
                            stopped by the guide                                                and T2; tile 1's partial sum
                            check                                                               late
 full-12         fb800f7    detailed routing     -0.212    -0.21     +0.053    26         0     full-11's clock tree, met2
-                           (no markers after                                                   reserve 0.2; no guide in an
-                           round 19), antenna                                                  SRAM; 678 nets over the
-                           repair                                                              antenna ratio before repair
+                           (no markers after                                                   reserve 0.2; antenna repair
+                           round 19), antenna                                                  678 to 20 nets but 31,084
+                           repair, timing ECO;                                                 markers; ECO -0.333 to +0.040
+                           stopped at the fill                                                 ns, placement check failed
+                           step
 full-13         41ac306    global routing,      +0.041    0.00      +0.051    111        n/a   partial-sum registers beside
                 (branch)   stopped by the guide                                                their stage; 5 guides in the
                            check                                                               middle gap's SRAM corners
