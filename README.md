@@ -43,20 +43,22 @@ which misses the 46% target (narrowing the band and the middle gap to reach
 of 0.42, ended the first global route with 42 overflow (met1 none; 36 of the
 last 37 congested tiles vertical at the template macros' pin edge), no guide
 inside an SRAM, and setup -0.980 ns at global routing on the input stage's
-threshold registers, which this commit loads from the bin count alone. Its detailed
+threshold registers, which 044ffbd loads from the bin count alone. Its detailed
 route, run for information, fell from 49,997 markers in round 0 to 9,235 in
 round 3 and 124 in round 10 (full-8: 95,966 and 83,353 in rounds 0 and 1).
-Run `full-11`, this commit in the main build, met setup after the clock tree
+Run `full-11` (5eb1ab8, in the main build) met setup after the clock tree
 (+0.062 ns), but its first global route ended with 112 overflow and two
 guides in the corners of two SRAMs at the middle gap's mouth, so `make
 signoff` stopped at the guide check (`runs/full-9.rst`). Its overflow lay on
 met2 at the template macros' pin edge, and with met2's global-route reserve
-at 0.2 instead of 0.3 (this commit) the same placement routes globally with
+at 0.2 instead of 0.3 (fb800f7) the same placement routes globally with
 26 overflow and no guide inside an SRAM, missing setup by 0.212 ns at one
 partial-sum register of tile 1 (run `full-12`). Its detailed route ended
 with no markers after round 19 (6,759 s at 14 threads), the first clean
-route of the block since the records began; antenna repair, the timing ECO,
-fill, GDS, the views and the sign-off run follow it in the same run.
+route of the block since the records began. Antenna repair then took the
+nets over the ratio from 678 to 20 but left 31,084 router markers, the timing
+ECO took setup from -0.333 to +0.040 ns, and the fill step stopped on the
+placement check, so no GDS or sign-off run of it exists.
 The routed sign-off figures below are still `full-3`'s.
 
 | Target | Specification | Measured | Run |
@@ -89,11 +91,14 @@ The routed sign-off figures below are still `full-3`'s.
 
 Figures of `full-2` come from the flow of 154dece, those of `full-3` and
 `grid-1` from 3896a36, which has the same flow, those of `full-4` from
-18be0d5, those of `full-8` from 2e5ffd6, and those of `full-10` from the
-RTL of the compressor change with this commit's flow (the threshold
-registers still loaded on the accept condition). This commit's RTL has been
-through the function checks only. Mutant and coverage figures are from
-`signoff run --only coverage,mutants` on the bench and RTL of this commit. Every SRAM timing figure
+18be0d5, those of `full-8` from 2e5ffd6, those of `full-10` from the RTL of
+the compressor change with the flow of 93013aa (the threshold registers still
+loaded on the accept condition), those of `full-11` from 5eb1ab8, and those
+of `full-12` from fb800f7 (its stages up to the clock tree are full-11's).
+This commit's RTL is 5eb1ab8's; the flow has since changed in the antenna
+repair and the timing ECO after full-12 (8adc8ab), which no run has taken
+yet. Mutant and coverage figures are from `signoff run --only
+coverage,mutants` on the bench and RTL of this commit. Every SRAM timing figure
 rests on the typical-only SRAM view, so it is an estimate. Runs and their
 records are in `runs/`.
 
@@ -127,9 +132,11 @@ clock targets, and release 1.0. Known items:
   left 10,309 router markers after the flow's three incremental rounds, so
   the repair needs the router to run to the end after it, or diodes placed
   before detailed routing (`runs/full-9.rst`).
-- The timing ECO (flow/eco.tcl, before the filler cells) has run only on the
-  flow's small example, where it sized cells and swapped pins to GDS. It does
-  not buffer, and its hold repair has not been exercised.
+- The timing ECO (flow/eco.tcl, before the filler cells) sizes cells and swaps
+  pins; it does not buffer. On full-12's route (after antenna repair) it took
+  setup from -0.333 to +0.040 ns and put in one hold buffer, and the placement
+  check after it then failed on padding (fixed for the lanes in 8adc8ab; the
+  tie cells beside antenna diodes wait for the next run).
 - The routed clock tree misses both clock targets and the trunk rule,
   against estimates that met them after the tree was built. Only the SRAMs'
   port-1 clock pins were taken off the tree; the causes were not traced.
