@@ -239,6 +239,9 @@ route at 10 threads: 7 passed in 1,439 s, the flow step 1,312 s of it
 setup +0.497 ns, hold +0.026 ns; floorplan check 42 of 42, utilization
 "the macro rows set the outline, and the target is not met".
 
+CI of 67a25a9 on a clean clone with an empty ``HOME``, alone on the machine:
+7 passed in 1,000 s, the flow step 920 s.
+
 CI of a29e9b3 (the flow of full-12 and full-13's records) on a clean clone,
 at low priority beside full-12's detailed route at 14 threads: 7 passed in
 1,212 s, the flow step 1,092 s (global placement 720 s); the same placement

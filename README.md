@@ -144,10 +144,9 @@ clock targets, and release 1.0. Known items:
   on p8e's placement with OpenROAD's default activity (`runs/place-8.rst`;
   0.80% on full-3's database in grid-2); signoff's ir and grid checks have
   not yet run on it.
-- `make ci` took 1,212 s on a clean clone of a29e9b3 with an empty `HOME`,
-  at low priority beside a detailed route at 14 threads (1,439 s for 5eb1ab8
-  beside one at 10 threads), against the aim of 20 minutes. The flow step
-  takes 1,092 s of it, global placement 720 s (`runs/ci-1.rst`,
+- `make ci` took 1,000 s (16.7 minutes) on a clean clone of 67a25a9 with an
+  empty `HOME`, alone on the machine, within the aim of 20 minutes; the flow
+  step 920 s of it (1,212 s for a29e9b3 beside a detailed route;
   `runs/full-9.rst`).
 - The requirements estimate about 38,000 cells and the locked limits plan
   76,000; the specification corrects the planned size to 84,000
