@@ -1,6 +1,8 @@
 # Antenna repair after detailed routing
-# Each round puts diodes on the nets that check_antennas reports, and routes again only
-# the nets that lost their wires (the router's incremental rounds, NLC_DRT_REPAIR_END_ITER).
+# The diodes of the global router's repair (flow/antenna_grt.tcl) are routed with the
+# rest; the nets that the detailed route still leaves over the ratio get diodes here,
+# and each round routes to a route without markers (NLC_DRT_REPAIR_END_ITER): with two
+# rounds each, full-12's repair of 373 diodes left 20,680 markers after its first round.
 # On a route that still has markers the repair is not run: there the router's first
 # incremental round took the markers from 102,123 to 252,770 (run full-1), so the
 # antenna violations stand as they are and check_antennas reports them.
@@ -14,23 +16,7 @@ proc nlc_repair_route { drc_report } {
 # The routed database is kept before any repair, so that a failed round costs no route.
 write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
-# The clock trunk and gate-tap nets are held against resizing and repeaters
-# (flow/clock_trunk_build.tcl), and repair_antennas stops on a held net (ODB-0373,
-# run full-10). They are released for each repair and held again after it.
-proc nlc_repair_antennas { } {
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net isDoNotTouch] } {
-      lappend held $net
-      $net setDoNotTouch 0
-    }
-  }
-  repair_antennas
-  foreach net $held {
-    $net setDoNotTouch 1
-  }
-  puts "Antenna repair: [llength $held] held nets released for the repair and held again"
-}
+source $::env(NLC_FLOW)/antenna_lib.tcl
 
 # The diodes are legalized with the placement padding of the tie cells and the lanes
 # (flow/padding.tcl): placed without it, they abutted five tie cells, and the timing

@@ -133,10 +133,14 @@ export POST_GLOBAL_ROUTE_TCL = $(NLC_FLOW)/global_route_report.tcl
 export NLC_ROUTE_LAYER_ADJUSTMENT ?= met1 0.25 met2 0.2 met3 0.1 met4 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 
-# Antenna repair waits for detailed routing. At global routing its first round put in
-# 1,474 diodes, and the reroute of their nets then ran for 52 minutes on one thread
-# without an end (run route-1). After detailed routing each round reroutes only the
-# nets it touched.
+# Antenna repair at global routing is the project's own step (flow/antenna_grt.tcl,
+# in POST_GLOBAL_ROUTE_TCL), which releases the held clock nets and repairs to a margin;
+# the stock one is left off. At global routing on the congested stock grid its first
+# round put in 1,474 diodes, and the reroute of their nets then ran for 52 minutes on
+# one thread without an end (run route-1); on full-12's global route the five rounds
+# took 212 s (run ant-1).
+export NLC_ANTENNA_GRT_ITERATIONS ?= 5
+export NLC_ANTENNA_RATIO_MARGIN ?= 30
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed routing
@@ -148,13 +152,13 @@ export NLC_ROUTE_THREADS ?= 14
 export NLC_DRT_END_ITER ?= 64
 export DETAILED_ROUTE_END_ITERATION = $(NLC_DRT_END_ITER)
 # Antenna rounds after detailed routing (flow/antenna_repair.tcl) and the timing ECO
-# route again only the nets that lost their wires: on a routed database the router's
-# rounds 0 to 2 are incremental and leave every net that has wires, and later rounds
-# would work on all markers again. Both wait for a route without markers.
+# route to a route without markers, as the main run does: with two rounds each, full-12's
+# repair after detailed routing left 31,084 markers. Both wait for a route without
+# markers.
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 export POST_DETAIL_ROUTE_TCL = $(NLC_FLOW)/antenna_repair.tcl
 export NLC_ANTENNA_ROUNDS ?= 3
-export NLC_DRT_REPAIR_END_ITER ?= 2
+export NLC_DRT_REPAIR_END_ITER ?= 64
 
 # Timing ECO
 # Setup and hold are read again with parasitics extracted from the routed wires, and

@@ -2,8 +2,8 @@
 # Setup and hold are read with parasitics extracted from the routed wires at both
 # corners. Where either misses, the resizer sizes cells and swaps pins, only resized cells
 # are legalized, the nets on those cells lose their wires and are routed again, and
-# antennas are repaired as after detailed routing. Only nets without wires are routed
-# again (NLC_DRT_REPAIR_END_ITER incremental rounds).
+# antennas are repaired as after detailed routing. The router works from the nets
+# without wires to a route without markers (NLC_DRT_REPAIR_END_ITER rounds at most).
 set block [ord::get_db_block]
 set eco_dir $::env(RESULTS_DIR)/eco
 file mkdir $eco_dir
@@ -147,8 +147,9 @@ if { $setup >= 0 && $hold >= 0 } {
 
   # Antennas
   set round 0
+  source $::env(NLC_FLOW)/antenna_lib.tcl
   while { $round < $::env(NLC_ANTENNA_ROUNDS) && [check_antennas] } {
-    repair_antennas
+    nlc_repair_antennas
     detailed_route {*}$route_args
     incr round
   }
