@@ -103,6 +103,22 @@ full-13         41ac306    global routing,      +0.041    0.00      +0.051    11
                            check                                                               middle gap's SRAM corners
 full-14         41ac306,   global routing,      +0.012    0.00      +0.051    200 tiles  n/a   stubs at 40%: final sum still
                 stubs 40%  stopped                                            (round 20)       over T2
+ant-1           fb800f7    global routing,      not read  not read  not read  26         n/a   repair at global routing with
+                           antenna repair                                                      margin 30%: 730 nets to 14,
+                           trial                                                               5,987 diodes, 353 jumpers
+full-15         16f0efa    detailed routing     -0.212    -0.21     +0.053    26         0     repair at global routing: 740
+                           (no markers after                                                   nets to 3; 119 after detailed
+                           round 21), antenna                                                  routing, 21 and 4 after two
+                           repair rounds                                                       repairs with full reroutes
+full-16         16f0efa    GDS, views, signoff  -1.906    -21.64    +0.05     26         fail  full-15's clean route without
+                           (ECO left out)                                                      the ECO, whose reroute left
+                                                                                               clk open; SIGNOFF FAIL
+full-17         16f0efa    timing ECO with      -1.978    -25.47    +0.054    26         0     59 buffers, 512 resized; the
+                + ECO      buffering, stopped                                                  same open clk net after the
+                buffering  at extraction                                                       reroute
+full-18         16f0efa +  global routing       running   running   running   running    n/a   all 448 partial-sum registers
+                register   (trial)                                                             onto their drivers
+                move
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
@@ -110,8 +126,8 @@ Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
 ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``full-1.rst``,
 ``full-2.rst`` (full-2 and full-3), ``grid-1.rst``, ``grid-2.rst``, ``full-4.rst`` (full-4 and full-5), ``grid-3.rst``, ``lvs-1.rst``, ``ci-1.rst``,
 ``views-1.rst``, ``place-8.rst`` (place-8, p8e, full-6, full-7 and
-full-8's placement) and ``full-9.rst`` (full-8's routing, layers-1, fa-1,
-full-9 and full-10). The run
+full-8's placement), ``full-9.rst`` (full-8's routing, layers-1, fa-1,
+full-9 and full-10) and ``full-15.rst`` (ant-1, full-15 to full-18). The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures

@@ -213,6 +213,18 @@ proc clock_sinks { block clock } {
       if { [get_property [iterm_pin $iterm] is_register_clock] } {
         set kind register
       }
+      # An antenna diode that the router's repair put on a clock net has no output and
+      # no timing check: it loads the net but is no sink (full-16 had six, and the
+      # earliest of them set the skew).
+      set outputs 0
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] } {
+          incr outputs
+        }
+      }
+      if { $kind == "other" && $outputs == 0 } {
+        set kind diode
+      }
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] != "NULL"
              && $clock in [pin_clocks [iterm_pin $output]] } {
@@ -271,12 +283,13 @@ if { [catch {
     if { $corner == "slow" } {
       foreach clock {clk rclk} {
         set sinks($clock) [clock_sinks $block $clock]
-        set counts [dict create register 0 gate 0 macro 0 other 0]
+        set counts [dict create register 0 gate 0 macro 0 other 0 diode 0]
         foreach sink $sinks($clock) {
           dict incr counts [lindex $sink 1]
         }
-        line [format "%-4s sinks: %d registers, %d clock gates, %d SRAM clock pins, %d other" $clock \
-          [dict get $counts register] [dict get $counts gate] [dict get $counts macro] [dict get $counts other]]
+        line [format "%-4s sinks: %d registers, %d clock gates, %d SRAM clock pins, %d other;\
+          %d antenna diodes on the tree, not counted" $clock [dict get $counts register] \
+          [dict get $counts gate] [dict get $counts macro] [dict get $counts other] [dict get $counts diode]]
         if { [llength $sinks($clock)] == 0 } {
           error "$clock reaches no sink"
         }
@@ -294,6 +307,9 @@ if { [catch {
         }
         # A clock gate is a node inside the tree, so its own clock pin counts for
         # neither figure; the registers behind it do.
+        if { $kind == "diode" } {
+          continue
+        }
         if { $kind == "gate" } {
           if { $gates == "" || $time < [lindex $gates 0] } {
             set gates [list $time [sink_name $iterm]]

@@ -17,62 +17,44 @@ the south edge, the logic in the channel, the gaps and the west band.
 Status
 ------
 
-The design is **not signed off**. The last complete pass is `full-3`
-(`runs/full-2.rst`): `make signoff` from a clean checkout to GDS, the views,
-the whole `signoff run` and the project's own checks, with SIGNOFF FAIL on
-seven checks that all follow from a detailed route bounded to rounds 0 to 4
-(39,758 router markers). Every miss is listed in `signoff/pending`.
+The design is **not signed off**. The last complete sign-off run is
+`full-16` (`runs/full-15.rst`): the present netlist (compressors in the kit's
+full-adder cells, 54,112 cells after synthesis) on full-15's route, which
+reached no router markers after round 21, taken through fill, GDS, the views,
+the whole `signoff run` and the own checks with the timing ECO left out.
+Routing, clocks, grid, ir, power and the function checks pass there; setup
+(-1.906 ns), slew and capacitance, and 119 nets over the antenna ratio fail,
+and LVS is clean; the DRC deck was still running when this commit was
+made. Every miss is listed in `signoff/pending`.
 
-Since then the channel between the macro rows has lost its own met4 stripes
-(`runs/grid-2.rst`), the skid buffer and BUSY keep the late link inputs off
-wide enables, each SRAM's unused port-1 clock is held low, one buffer write
-bus serves all four buffer macros, and coefficients and template writes share
-one bus. None of that made the channel routable at a 46% start: full-8's
-first global route ended with 28 overflow, but its detailed route still left
-83,353 markers after round 1, 58,504 of them met1 shorts, and more met1
-reserve in global routing overflowed the channel by thousands of tiles
-(`runs/full-9.rst`).
+What changed since full-12: antenna repair moved to global routing (jumpers
+and diodes to a 30% margin, 740 nets over the ratio to 3 in full-15, 6,049
+diodes), and the detailed router routed the diodes with everything else in
+6,587 s. The detailed routes of 119 nets are still over the ratio, and every
+repair or ECO after detailed routing is expensive here: the router's first
+rounds rip up every net in their regions, so 46 resized cells' nets cost a
+72-minute reroute (full-16's ECO), and such a reroute left the clock port
+net open, which stopped the extraction after it (full-16, full-17).
 
-The cause was the tiles' carry-save stages: the flow's delay-oriented mapping
-had turned each of their full adders into about ten small gates, 40,000 of
-the 84,416 cells. The compressor change builds them from the kit's full- and
-half-adder cells (`rtl/nlc_csa.sv`): 54,112 cells. With the plan's west band
-and gaps the macro rows now set the outline, and the start falls to 36.21%,
-which misses the 46% target (narrowing the band and the middle gap to reach
-46% did not route, run `fa-1`). Run `full-10`, at a placement target density
-of 0.42, ended the first global route with 42 overflow (met1 none; 36 of the
-last 37 congested tiles vertical at the template macros' pin edge), no guide
-inside an SRAM, and setup -0.980 ns at global routing on the input stage's
-threshold registers, which 044ffbd loads from the bin count alone. Its detailed
-route, run for information, fell from 49,997 markers in round 0 to 9,235 in
-round 3 and 124 in round 10 (full-8: 95,966 and 83,353 in rounds 0 and 1).
-Run `full-11` (5eb1ab8, in the main build) met setup after the clock tree
-(+0.062 ns), but its first global route ended with 112 overflow and two
-guides in the corners of two SRAMs at the middle gap's mouth, so `make
-signoff` stopped at the guide check (`runs/full-9.rst`). Its overflow lay on
-met2 at the template macros' pin edge, and with met2's global-route reserve
-at 0.2 instead of 0.3 (fb800f7) the same placement routes globally with
-26 overflow and no guide inside an SRAM, missing setup by 0.212 ns at one
-partial-sum register of tile 1 (run `full-12`). Its detailed route ended
-with no markers after round 19 (6,759 s at 14 threads), the first clean
-route of the block since the records began. Antenna repair then took the
-nets over the ratio from 678 to 20 but left 31,084 router markers, the timing
-ECO took setup from -0.333 to +0.040 ns, and the fill step stopped on the
-placement check, so no GDS or sign-off run of it exists.
-The routed sign-off figures below are still `full-3`'s.
+The timing miss has one cause: the partial-sum registers of the outer tiles
+sit with the final sum over T2 instead of beside their tile's last adder
+stage, so a 560 to 1,500 um wire loaded with up to 24 antenna diodes ends six
+levels of full adders (slew up to 4.92 ns at the slow corner). Run `full-18`
+(a trial) moves every partial-sum register onto the cell that drives it after
+global placement.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical fail | full-3 |
-| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -1.291 ns in func, 102 of 12,261 endpoints (signoff); -0.101 ns at global routing | full-3 |
-| Hold, ff_n40C_1v95 | slack at least 0 | +0.057 ns (signoff) | full-3 |
-| Detailed-route markers | none | none after round 19 (51,462 after round 0); full-10 likewise after round 13 (full-3: 39,758 after round 4, the flow's bound then) | full-12 |
-| Antennas | none | 796 nets over the ratio; repair waits for a clean route | full-3 |
-| DRC, LVS | clean | 3 of 16 and 8 of 10 items pass, where the markers stand | full-3 |
-| Slew and capacitance | within limits | 1,357 slew and 22 capacitance pins over at the slow corner | full-3 |
-| Clock slew | 150 ps at the typical corner | 155.96 ps on 24 of 5,968 pins | full-3 |
-| Power | reported | 127.2 mW on the bench workload | full-3 |
-| Static IR drop | 3% per rail | 0.48% (8.66 mV) at the typical corner | full-3 |
+| Sign-off | SIGNOFF PASS | not complete at this commit: routing, clocks, lvs, grid, ir, power and the function checks pass; slack, electrical and antenna fail; drc running | full-16 |
+| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -1.906 ns in func, 55 of 12,224 endpoints, tile 0's and tile 1's partial-sum registers (signoff); -0.212 ns at global routing | full-16 |
+| Hold, ff_n40C_1v95 | slack at least 0 | +0.079 ns (signoff) | full-16 |
+| Detailed-route markers | none | none after round 21 (53,084 after round 0), signoff's routing check passes; full-12 likewise after round 19 | full-15, full-16 |
+| Antennas | none | 119 nets over the ratio after detailed routing (740 to 3 by the repair at global routing); 21 and 4 after two repairs with full reroutes (full-15) | full-16 |
+| DRC, LVS | clean | DRC running at this commit; LVS clean (the SRAMs as black boxes) | full-16 |
+| Slew and capacitance | within limits | 1,637 slew and 52 capacitance pins over at the slow corner (worst 4.92 ns, 577.2 fF) | full-16 |
+| Clock slew | 150 ps at the typical corner | within the limit (signoff's clocks check passes) | full-16 |
+| Power | reported | reported by signoff's power check (passed); the figure is read with the DRC result | full-16 |
+| Static IR drop | 3% per rail | 0.76% VDD, 0.68% VSS (13.7 and 12.3 mV worst) | full-16 |
 | Cells | about 38,000 planned, corrected to 54,000 | 54,112 after synthesis (84,416 in full-8 before the compressor change) | full-10 |
 | SRAMs | eight 512x32 | 8 (`LANES` = 8) | full-3 |
 | Starting utilization | 46% | 36.21% (core 3252.66 x 1079.84 um): not met, the macro rows set the outline (46.17% in full-8 before the compressor change) | full-10 |
@@ -81,9 +63,9 @@ The routed sign-off figures below are still `full-3`'s.
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants, bench of this commit |
 | Coverage | 90% of lines and branches | 100%, 100% | signoff coverage |
-| Skew within `clk` | 0.7 ns | 0.999 ns on the routed database (0.529 ns with placement parasitics) | full-2 |
-| Insertion delay of `clk` | 3.5 ns | 4.141 ns on the routed database (3.176 ns with placement parasitics) | full-2 |
-| Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have 206.3 um of wire below met3 away from pins | full-2 |
+| Skew within `clk` | 0.7 ns | 0.413 ns at the slow corner on the routed database, registers and SRAM clock pins (six antenna diodes on the tree not counted) | full-16 |
+| Insertion delay of `clk` | 3.5 ns | 3.083 ns at the slow corner on the routed database | full-16 |
+| Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have wire below met3, 46.8 um in all away from the pins (met2 drops to the inverters' pins, met1 links between abutting tap cells) | full-16 |
 | Global-route overflow | none before detailed routing | 26 in the first route, no guide inside an SRAM (42 in full-10, 112 in full-11 with met2's reserve at 0.3, 28 in full-8 at 46%) | full-12 |
 | Setup at global routing | slack at least 0 | -0.212 ns at one endpoint (tile 1's partial sum), hold +0.053 ns (full-10: -0.980 ns on the threshold registers, fixed in 044ffbd) | full-12 |
 | Scan shift, every chain | passes | 8 of 8 chains of the final netlist (839 to 840 flops on `clk`, 90 on `rclk`) | full-2 |
@@ -93,61 +75,67 @@ Figures of `full-2` come from the flow of 154dece, those of `full-3` and
 `grid-1` from 3896a36, which has the same flow, those of `full-4` from
 18be0d5, those of `full-8` from 2e5ffd6, those of `full-10` from the RTL of
 the compressor change with the flow of 93013aa (the threshold registers still
-loaded on the accept condition), those of `full-11` from 5eb1ab8, and those
-of `full-12` from fb800f7 (its stages up to the clock tree are full-11's).
-This commit's RTL is 5eb1ab8's; the flow has since changed in the antenna
-repair and the timing ECO after full-12 (8adc8ab), which no run has taken
-yet. Mutant and coverage figures are from `signoff run --only
-coverage,mutants` on the bench and RTL of this commit. Every SRAM timing figure
-rests on the typical-only SRAM view, so it is an estimate. Runs and their
-records are in `runs/`.
+loaded on the accept condition), those of `full-11` from 5eb1ab8, those
+of `full-12` from fb800f7 (its stages up to the clock tree are full-11's),
+and those of `full-15` and `full-16` from 16f0efa (the stages up to the clock
+tree are full-11's, whose flow they share; full-16 without the timing ECO).
+The skew and insertion figures are `scripts/clock_targets.tcl` of this commit
+on full-16's final database and views, which leaves out the six antenna
+diodes on the clock tree. This commit's RTL is 5eb1ab8's. Mutant and
+coverage figures are from `signoff run --only coverage,mutants` on the bench
+and RTL of this commit. Every SRAM timing figure rests on the typical-only
+SRAM view, so it is an estimate. Runs and their records are in `runs/`.
 
 Closed: the trial netlist (specification, model, full RTL, testbench,
 constraints, qualification script, flow through placement, CI), the five
 cases of the second plan review (`doc/design_review.rst`, S1 to S5), the
 first full pass (scan, clock tree, routing, GDS, views, the complete sign-off
 run, the own checks, `make signoff` from a clean checkout), the die within
-its goal, the bench's random runs that could hang, hand-off views whose Liberty arcs carry the derates, and a
-global-route check that stops the flow on guides inside an SRAM. Open:
-the 46% start, global routing without overflow, detailed routing to no markers, and with it
-antenna repair, the timing ECO on the routed database, DRC, LVS and the
-clock targets, and release 1.0. Known items:
+its goal, the bench's random runs that could hang, hand-off views whose
+Liberty arcs carry the derates, a global-route check that stops the flow on
+guides inside an SRAM, detailed routing to no markers with signoff's routing
+check passing, LVS, the clock-tree insertion and skew targets and the clock
+slew on the routed database, and the grid and IR checks on the present grid
+(full-16). Open: setup, slew and capacitance (the partial-sum registers'
+placement), antennas after detailed routing, an ECO whose reroute keeps the
+clock port net whole, DRC (see the table), the trunk layers, the 46% start,
+global routing without overflow, and release 1.0. Known items:
 
-- Detailed routing now converges: full-10 and full-12 reached no markers
-  after rounds 13 and 19 (95 and 113 minutes). Until the compressor change
-  the channel's east-west wires had used 95 to 101% of their tracks
-  (`runs/route-2.rst`), and most markers stood on met1 among the cells' pins
-  (full-4, full-8).
-- Global routing ends with 26 overflow in full-12's first route (met2 22,
-  met1 4), in vertical tiles along the template macros' pin edge. At a
-  46% start no run has routed: the grid, the outline, units moved into the
-  stubs, two shared buses and more met1 reserve were tried (runs grid-1 to
-  full-8, layers-1), and with the full-adder cells at 46% the narrower band
-  and gap congested the gaps' mouths (fa-1). The start therefore stands at
-  36.21%, set by the macro rows, and stays open.
-- Antenna repair and the timing ECO run only on a route without markers,
-  because one antenna round on the unfinished route raised the markers from
-  102,123 to 252,770 (`runs/full-1.rst`). On full-12's clean route the first
-  round took the nets over the ratio from 678 to 84, but the diodes' moves
-  left 10,309 router markers after the flow's three incremental rounds, so
-  the repair needs the router to run to the end after it, or diodes placed
-  before detailed routing (`runs/full-9.rst`).
-- The timing ECO (flow/eco.tcl, before the filler cells) sizes cells and swaps
-  pins; it does not buffer. On full-12's route (after antenna repair) it took
-  setup from -0.333 to +0.040 ns and put in one hold buffer, and the placement
-  check after it then failed on padding (fixed for the lanes in 8adc8ab; the
-  tie cells beside antenna diodes wait for the next run).
-- The routed clock tree misses both clock targets and the trunk rule,
-  against estimates that met them after the tree was built. Only the SRAMs'
-  port-1 clock pins were taken off the tree; the causes were not traced.
-- The static drop of the present grid has been solved only in trials: 1.52%
-  on p8e's placement with OpenROAD's default activity (`runs/place-8.rst`;
-  0.80% on full-3's database in grid-2); signoff's ir and grid checks have
-  not yet run on it.
+- Detailed routing converges: full-10, full-12 and full-15 reached no
+  markers after rounds 13, 19 and 21 (95, 113 and 110 minutes). Until the
+  compressor change the channel's east-west wires had used 95 to 101% of
+  their tracks (`runs/route-2.rst`).
+- Global routing ends with 26 overflow in full-12's and full-15's first
+  route (met2 22, met1 4), in vertical tiles along the template macros' pin
+  edge. At a 46% start no run has routed: the grid, the outline, units moved
+  into the stubs, two shared buses and more met1 reserve were tried (runs
+  grid-1 to full-8, layers-1), and with the full-adder cells at 46% the
+  narrower band and gap congested the gaps' mouths (fa-1). The start
+  therefore stands at 36.21%, set by the macro rows, and stays open.
+- Antennas: the flow repairs at global routing with jumpers and diodes to a
+  30% margin (740 nets over the ratio to 3 in full-15, 6,049 diodes), but
+  the detailed routes of 119 nets exceed the ratio again. Any repair or ECO
+  after detailed routing costs a reroute of about an hour, since the
+  router's first rounds rip up every net in their regions (full-15's repair:
+  119 to 21 to 4 nets in two rounds; `runs/full-15.rst`).
+- The timing ECO (flow/eco.tcl, before the filler cells) sizes cells and
+  swaps pins. Its reroute after full-15's route left the `clk` port net open
+  (a met3 stub at the port and a met2 path from the same point without a
+  via), and the extraction then wrote a parasitics file that the timer
+  rejects; full-16's sign-off run therefore reads the route without the ECO.
+- Setup, slew and capacitance miss on the channel-long nets from the outer
+  tiles' last adder stages to their partial-sum registers, which the placer
+  puts with the final sum over T2; run full-18 (a trial) moves the registers
+  onto their drivers after global placement.
+- The trunk nets keep 46.8 um of met1 and met2 away from pins in all: met2
+  drops from the trunk's met3 track to the trunk inverters' pins and met1
+  links between abutting tap cells, beyond the 2 um that the report takes
+  as pin access.
 - `make ci` took 1,000 s (16.7 minutes) on a clean clone of 67a25a9 with an
   empty `HOME`, alone on the machine, within the aim of 20 minutes; the flow
   step 920 s of it (1,212 s for a29e9b3 beside a detailed route;
-  `runs/full-9.rst`).
+  `runs/full-9.rst`). A clean clone of 16f0efa passed 7 of 7 in 1,318 s at
+  low priority beside full-15's detailed route (`runs/full-15.rst`).
 - The requirements estimate about 38,000 cells and the locked limits plan
   76,000; the specification corrects the planned size to 84,000
   (`runs/synth-lanes.rst`).
