@@ -196,12 +196,21 @@ Its ``signoff run`` (``--record``) at the time of this record:
     FAIL  clocks       16 of 17: nothing fails under the pending row diaspore_nlc:clocks: remove the row
     FAIL  routing      5 of 6: nothing fails under the pending row diaspore_nlc:routing: remove the row
     FAIL  lvs          10 of 11: nothing fails under the pending row diaspore_nlc:lvs: remove the row
+    FAIL  drc          3 of 4 items passed, 1799 s: nothing fails under the pending row diaspore_nlc:drc: remove the row
+          note: density was not checked
+    FAIL  goals        3 of 4: nothing fails under the pending row diaspore_nlc:goals: remove the row
+    figures: ... synth_cells=53933 die_area_um2=3.6588e+06 cell_area_um2=4.6225e+05 wire_length_um=3.0846e+06
+             power_mw=106.87 period_ns=13.333 setup_slack_ns=-1.9057 hold_slack_ns=0.079447
+    SIGNOFF FAIL diaspore_nlc (not signed off): 20 passed; failed: routing, drc, lvs, clocks, goals;
+          open: antenna, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Hold is met at every corner (+0.079 ns at ff_n40C_1v95), and the static drop
-is 0.76% on VDD and 0.68% on VSS. The clocks, routing and lvs checks pass:
-their failures only ask that the pending rows go, which this commit does.
-The lock check reads N/A in this copy of the sources, which lies outside the
-checkout. The DRC deck was still running when this record was written.
+is 0.76% on VDD and 0.68% on VSS. The routing, drc, lvs, clocks and goals
+checks pass: their failures only ask that the pending rows go, which this
+commit does. The whole run took 1,799 s, most of it the DRC deck. The lock
+check reads N/A in this copy of the sources, which lies outside the checkout;
+``runs/signoff.csv`` is not renewed from this run, whose source copy is not a
+commit.
 
 ``scripts/clock_targets.tcl`` on full-16's final database and views read the
 clock skew as 1.733 ns at first: six antenna diodes that the repair had put
@@ -230,5 +239,10 @@ from full-12's floorplan at 8 threads and low priority:
     4_cts slow setup WNS 0.110 ns TNS 0.00 ns, fast hold WNS 0.050 ns TNS 0.00 ns
     Total 1021958 453260 44.35% 73
 
-Its first global route ends with 73 overflow (full-15: 26); the rest of the
-step was running when this record was written.
+Its first global route ends with 73 overflow (full-15: 26), and the guide
+check stopped the step on 8 guides of 4 nets inside SRAMs: at the middle
+gap's mouth (``u_buffer_2`` at x = 1,835 to 1,849 um, ``u_buffer_1`` at
+1,628 to 1,635 um) and at ``u_buffer_1``'s west corner (959 to 966 um), all
+at y = 683 to 697 um, the buffer row's bottom edge. Moving the registers
+beside their stages crowds the mouth of the middle gap, as in full-13; the
+move needs relief there before it can be taken.

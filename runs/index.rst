@@ -110,15 +110,15 @@ full-15         16f0efa    detailed routing     -0.212    -0.21     +0.053    26
                            (no markers after                                                   nets to 3; 119 after detailed
                            round 21), antenna                                                  routing, 21 and 4 after two
                            repair rounds                                                       repairs with full reroutes
-full-16         16f0efa    GDS, views, signoff  -1.906    -21.64    +0.05     26         fail  full-15's clean route without
+full-16         16f0efa    GDS, views, signoff  -1.906    -21.64    +0.079    26         pass  full-15's clean route without
                            (ECO left out)                                                      the ECO, whose reroute left
                                                                                                clk open; SIGNOFF FAIL
 full-17         16f0efa    timing ECO with      -1.978    -25.47    +0.054    26         0     59 buffers, 512 resized; the
                 + ECO      buffering, stopped                                                  same open clk net after the
                 buffering  at extraction                                                       reroute
-full-18         16f0efa +  global routing       running   running   running   running    n/a   all 448 partial-sum registers
-                register   (trial)                                                             onto their drivers
-                move
+full-18         16f0efa +  global routing,      not read  not read  not read  73         n/a   all 448 partial-sum registers
+                register   stopped by the guide                                                onto their drivers; 8 guides
+                move       check                                                               in SRAMs at the buffer row
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``

@@ -10,7 +10,7 @@ goes to the Doppler processor. It is one flat block in sky130hd with eight
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the final database of run `full-3` (drawn by `make
+The picture is the final database of run `full-16` (drawn by `make
 picture-routed`): buffer macros along the north edge, template macros along
 the south edge, the logic in the channel, the gaps and the west band.
 
@@ -23,9 +23,8 @@ full-adder cells, 54,112 cells after synthesis) on full-15's route, which
 reached no router markers after round 21, taken through fill, GDS, the views,
 the whole `signoff run` and the own checks with the timing ECO left out.
 Routing, clocks, grid, ir, power and the function checks pass there; setup
-(-1.906 ns), slew and capacitance, and 119 nets over the antenna ratio fail,
-and LVS is clean; the DRC deck was still running when this commit was
-made. Every miss is listed in `signoff/pending`.
+(-1.906 ns), slew and capacitance, and 119 nets over the antenna ratio fail;
+DRC and LVS are clean and the die meets its goal. Every miss is listed in `signoff/pending`.
 
 What changed since full-12: antenna repair moved to global routing (jumpers
 and diodes to a 30% margin, 740 nets over the ratio to 3 in full-15, 6,049
@@ -45,20 +44,20 @@ global placement.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | not complete at this commit: routing, clocks, lvs, grid, ir, power and the function checks pass; slack, electrical and antenna fail; drc running | full-16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, and routing, drc, lvs, clocks and goals fail only on their pending rows, which this commit removes; slack, electrical and antenna stay open | full-16 |
 | Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -1.906 ns in func, 55 of 12,224 endpoints, tile 0's and tile 1's partial-sum registers (signoff); -0.212 ns at global routing | full-16 |
 | Hold, ff_n40C_1v95 | slack at least 0 | +0.079 ns (signoff) | full-16 |
 | Detailed-route markers | none | none after round 21 (53,084 after round 0), signoff's routing check passes; full-12 likewise after round 19 | full-15, full-16 |
 | Antennas | none | 119 nets over the ratio after detailed routing (740 to 3 by the repair at global routing); 21 and 4 after two repairs with full reroutes (full-15) | full-16 |
-| DRC, LVS | clean | DRC running at this commit; LVS clean (the SRAMs as black boxes) | full-16 |
+| DRC, LVS | clean | clean (the kit's deck, 1,799 s; density not checked; the SRAMs as black boxes in both) | full-16 |
 | Slew and capacitance | within limits | 1,637 slew and 52 capacitance pins over at the slow corner (worst 4.92 ns, 577.2 fF) | full-16 |
 | Clock slew | 150 ps at the typical corner | within the limit (signoff's clocks check passes) | full-16 |
-| Power | reported | reported by signoff's power check (passed); the figure is read with the DRC result | full-16 |
+| Power | reported | 106.87 mW on the bench workload (signoff's power check) | full-16 |
 | Static IR drop | 3% per rail | 0.76% VDD, 0.68% VSS (13.7 and 12.3 mV worst) | full-16 |
 | Cells | about 38,000 planned, corrected to 54,000 | 54,112 after synthesis (84,416 in full-8 before the compressor change) | full-10 |
 | SRAMs | eight 512x32 | 8 (`LANES` = 8) | full-3 |
 | Starting utilization | 46% | 36.21% (core 3252.66 x 1079.84 um): not met, the macro rows set the outline (46.17% in full-8 before the compressor change) | full-10 |
-| Die area | at most 3,688,000 um2 | 3,658,776 um2 (3272.90 x 1117.92 um) | full-10 |
+| Die area | at most 3,688,000 um2 | 3,658,776 um2 (3272.90 x 1117.92 um), signoff's goals check passes | full-16 |
 | Latency, first bin in to first bin out | at most 1,400 cycles | 1,331 | bench workload |
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants, bench of this commit |
@@ -94,11 +93,11 @@ run, the own checks, `make signoff` from a clean checkout), the die within
 its goal, the bench's random runs that could hang, hand-off views whose
 Liberty arcs carry the derates, a global-route check that stops the flow on
 guides inside an SRAM, detailed routing to no markers with signoff's routing
-check passing, LVS, the clock-tree insertion and skew targets and the clock
+check passing, DRC and LVS, the clock-tree insertion and skew targets and the clock
 slew on the routed database, and the grid and IR checks on the present grid
 (full-16). Open: setup, slew and capacitance (the partial-sum registers'
 placement), antennas after detailed routing, an ECO whose reroute keeps the
-clock port net whole, DRC (see the table), the trunk layers, the 46% start,
+clock port net whole, the trunk layers, the 46% start,
 global routing without overflow, and release 1.0. Known items:
 
 - Detailed routing converges: full-10, full-12 and full-15 reached no
