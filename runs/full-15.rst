@@ -111,7 +111,40 @@ more than the margin of 30%. The repair after detailed routing put in 527
 diodes (227 violations by the global router's count), and the router's first
 round after it, working on the whole design again, ended with 14,393 markers
 (5,669 and 4,579 after the next two). That run went on at low priority, and
-its database is kept apart from the next two runs.
+its database is kept apart from the next two runs: the reroute reached no
+markers again, the second round found 21 nets over the ratio, the third 4,
+and after the third repair and reroute 2 nets were left. The timing ECO
+after it (``make signoff``) read setup -1.354 ns from the extracted route,
+sized 393 cells and swapped pins on 37, and stopped on the placement check:
+two tie cells (``u_buffer_1/u_macro_146`` and ``_147``) beside diodes of the
+repair after detailed routing, which does not keep the tie cells' padding.
+
+full-19: full-15's final route through sign-off, without the ECO
+-----------------------------------------------------------------
+
+Run full-19 takes the route of full-15's three antenna rounds through ``make
+signoff`` without the ECO (``PRE_FILLCELL_TCL=``), as full-16 did:
+
+::
+
+    OPEN  electrical   6 of 19 items passed
+          fail slew/func/ss_100C_1v60: 1607 pins over; worst ANTENNA_5789/DIODE 4.896 ns (at most 1)
+          fail capacitance/func/ss_100C_1v60: 48 pins over; worst u_tile_0/place7541/X 575.3 fF (at most 198.7)
+          fail slew/func/tt_025C_1v80: 509 pins over
+          fail capacitance/func/tt_025C_1v80: 20 pins over
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/ss_100C_1v60: -1.2874 ns (at least 0), u_tile_1/u_lane_1/negated_im[10]$_SDFFE_PP0P_/Q
+          to u_tile_1/chain_out[0][40]$_DFF_P_/D; 48 of 12224 endpoints miss, by 18.36 ns in all
+    OPEN  antenna      0 of 1 items passed
+          fail nets: 2 nets break an antenna rule: g_tile_3.u_tile_3/u_lane_1/net8891 on met3
+          (ratio 5158.74, at most 3478.04), u_seq/net9487 on met3 (ratio 1544.95, at most 400.00)
+
+Its routing, drc, lvs, clocks and goals checks fail only on the pending rows
+of its source copy (taken before these rows were removed): DRC is clean here
+too (1,773 s), although the ECO's placement check had found two tie cells
+beside diodes. Every other check passes as in full-16; hold +0.079 ns, power
+106.82 mW, SIGNOFF FAIL with slack, electrical and antenna open.
+
 
 full-16: full-15's clean route to sign-off, antennas left
 ---------------------------------------------------------
@@ -156,6 +189,19 @@ at the clock port, which the router does not report as a marker. The router's
 first rounds rip up every net of their regions, the clock port net too, and
 neither the ECO nor the antenna step holds the clock nets or checks the
 port's connection after the reroute.
+
+Why the clock port net opens: ``detailed_route -droute_end_iter 1`` in a
+fresh session on full-16's clean route, with nothing changed (8 threads,
+470 s), ended its rounds 0 and 1 with 43 markers, all metal spacing on
+nets with a non-default rule (17 on ``clk_trunk_root_net``, 9 on
+``clk_trunk_4_7_net``, the rest on the trunk's other nets and on the root
+nets of ``rclk``), and rewrote the ``clk`` wire into the same open form. The
+router that drew these nets did not mark them, but a router that reads them
+back holds them to their rules' spacing, rips them up and reroutes them. The
+antenna rounds, which run in the routing session itself, kept ``clk`` whole
+(its parasitics were read after three of them). A repair after detailed
+routing therefore belongs in the routing session, or the non-default nets
+must be routed so that a fresh router finds them clean.
 
 full-17: the ECO with buffering for slew (trial)
 ------------------------------------------------

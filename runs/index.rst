@@ -119,6 +119,9 @@ full-17         16f0efa    timing ECO with      -1.978    -25.47    +0.054    26
 full-18         16f0efa +  global routing,      not read  not read  not read  73         n/a   all 448 partial-sum registers
                 register   stopped by the guide                                                onto their drivers; 8 guides
                 move       check                                                               in SRAMs at the buffer row
+full-19         16f0efa    GDS, views, signoff  -1.287    -18.36    +0.079    26         pass  full-15's route after three
+                           (ECO left out)                                                      antenna rounds: 2 nets over
+                                                                                               the ratio
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``

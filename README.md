@@ -10,21 +10,24 @@ goes to the Doppler processor. It is one flat block in sky130hd with eight
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the final database of run `full-16` (drawn by `make
+The picture is the final database of run `full-19` (drawn by `make
 picture-routed`): buffer macros along the north edge, template macros along
 the south edge, the logic in the channel, the gaps and the west band.
 
 Status
 ------
 
-The design is **not signed off**. The last complete sign-off run is
-`full-16` (`runs/full-15.rst`): the present netlist (compressors in the kit's
-full-adder cells, 54,112 cells after synthesis) on full-15's route, which
-reached no router markers after round 21, taken through fill, GDS, the views,
-the whole `signoff run` and the own checks with the timing ECO left out.
-Routing, clocks, grid, ir, power and the function checks pass there; setup
-(-1.906 ns), slew and capacitance, and 119 nets over the antenna ratio fail;
-DRC and LVS are clean and the die meets its goal. Every miss is listed in `signoff/pending`.
+The design is **not signed off**. The last complete sign-off runs are
+`full-16` and `full-19` (`runs/full-15.rst`): the present netlist
+(compressors in the kit's full-adder cells, 54,112 cells after synthesis) on
+full-15's route, which reached no router markers after round 21, taken
+through fill, GDS, the views, the whole `signoff run` and the own checks with
+the timing ECO left out; full-16 reads the route before the antenna repair
+after detailed routing, full-19 the route after its three rounds. Routing,
+DRC, LVS, clocks, goals, grid, IR, power and the function checks pass in
+both; setup, slew and capacitance, and antennas fail (full-19: setup
+-1.287 ns, 2 nets over the antenna ratio). Every miss is listed in
+`signoff/pending`.
 
 What changed since full-12: antenna repair moved to global routing (jumpers
 and diodes to a 30% margin, 740 nets over the ratio to 3 in full-15, 6,049
@@ -44,13 +47,13 @@ global placement.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, and routing, drc, lvs, clocks and goals fail only on their pending rows, which this commit removes; slack, electrical and antenna stay open | full-16 |
-| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -1.906 ns in func, 55 of 12,224 endpoints, tile 0's and tile 1's partial-sum registers (signoff); -0.212 ns at global routing | full-16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, and routing, drc, lvs, clocks and goals failed only on their pending rows, since removed; slack, electrical and antenna stay open | full-16, full-19 |
+| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -1.287 ns in func, 48 of 12,224 endpoints, the outer tiles' partial-sum registers (signoff; full-16: -1.906 ns); -0.212 ns at global routing | full-19 |
 | Hold, ff_n40C_1v95 | slack at least 0 | +0.079 ns (signoff) | full-16 |
 | Detailed-route markers | none | none after round 21 (53,084 after round 0), signoff's routing check passes; full-12 likewise after round 19 | full-15, full-16 |
-| Antennas | none | 119 nets over the ratio after detailed routing (740 to 3 by the repair at global routing); 21 and 4 after two repairs with full reroutes (full-15) | full-16 |
-| DRC, LVS | clean | clean (the kit's deck, 1,799 s; density not checked; the SRAMs as black boxes in both) | full-16 |
-| Slew and capacitance | within limits | 1,637 slew and 52 capacitance pins over at the slow corner (worst 4.92 ns, 577.2 fF) | full-16 |
+| Antennas | none | 2 nets over the ratio after three repairs after detailed routing (740 to 3 by the repair at global routing, 119 after detailed routing, then 21, 4 and 2) | full-19 |
+| DRC, LVS | clean | clean (the kit's deck; density not checked; the SRAMs as black boxes in both) | full-16, full-19 |
+| Slew and capacitance | within limits | 1,607 slew and 48 capacitance pins over at the slow corner (worst 4.896 ns, 575.3 fF; full-16: 1,637 and 52) | full-19 |
 | Clock slew | 150 ps at the typical corner | within the limit (signoff's clocks check passes) | full-16 |
 | Power | reported | 106.87 mW on the bench workload (signoff's power check) | full-16 |
 | Static IR drop | 3% per rail | 0.76% VDD, 0.68% VSS (13.7 and 12.3 mV worst) | full-16 |
@@ -76,8 +79,9 @@ Figures of `full-2` come from the flow of 154dece, those of `full-3` and
 the compressor change with the flow of 93013aa (the threshold registers still
 loaded on the accept condition), those of `full-11` from 5eb1ab8, those
 of `full-12` from fb800f7 (its stages up to the clock tree are full-11's),
-and those of `full-15` and `full-16` from 16f0efa (the stages up to the clock
-tree are full-11's, whose flow they share; full-16 without the timing ECO).
+and those of `full-15`, `full-16` and `full-19` from 16f0efa (the stages up
+to the clock tree are full-11's, whose flow they share; full-16 and full-19
+without the timing ECO).
 The skew and insertion figures are `scripts/clock_targets.tcl` of this commit
 on full-16's final database and views, which leaves out the six antenna
 diodes on the clock tree. This commit's RTL is 5eb1ab8's. Mutant and
