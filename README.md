@@ -54,8 +54,8 @@ global placement.
 | Antennas | none | 2 nets over the ratio after three repairs after detailed routing (740 to 3 by the repair at global routing, 119 after detailed routing, then 21, 4 and 2) | full-19 |
 | DRC, LVS | clean | clean (the kit's deck; density not checked; the SRAMs as black boxes in both) | full-16, full-19 |
 | Slew and capacitance | within limits | 1,607 slew and 48 capacitance pins over at the slow corner (worst 4.896 ns, 575.3 fF; full-16: 1,637 and 52) | full-19 |
-| Clock slew | 150 ps at the typical corner | within the limit (signoff's clocks check passes) | full-16 |
-| Power | reported | 106.87 mW on the bench workload (signoff's power check) | full-16 |
+| Clock slew | 150 ps at the typical corner | 134.52 ps at most (signoff's clocks check) | full-19 |
+| Power | reported | 106.8 mW on the bench workload, 64.8 mW of it the SRAMs' estimate (signoff's power check) | full-19 |
 | Static IR drop | 3% per rail | 0.76% VDD, 0.68% VSS (13.7 and 12.3 mV worst) | full-16 |
 | Cells | about 38,000 planned, corrected to 54,000 | 54,112 after synthesis (84,416 in full-8 before the compressor change) | full-10 |
 | SRAMs | eight 512x32 | 8 (`LANES` = 8) | full-3 |
@@ -65,8 +65,8 @@ global placement.
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants, bench of this commit |
 | Coverage | 90% of lines and branches | 100%, 100% | signoff coverage |
-| Skew within `clk` | 0.7 ns | 0.413 ns at the slow corner on the routed database, registers and SRAM clock pins (six antenna diodes on the tree not counted) | full-16 |
-| Insertion delay of `clk` | 3.5 ns | 3.083 ns at the slow corner on the routed database | full-16 |
+| Skew within `clk` | 0.7 ns | 0.423 ns at the slow corner on the routed database, registers and SRAM clock pins (11 antenna diodes on the tree not counted; full-16: 0.413 ns) | full-19 |
+| Insertion delay of `clk` | 3.5 ns | 3.092 ns at the slow corner on the routed database (full-16: 3.083 ns) | full-19 |
 | Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have wire below met3, 46.8 um in all away from the pins (met2 drops to the inverters' pins, met1 links between abutting tap cells) | full-16 |
 | Global-route overflow | none before detailed routing | 26 in the first route, no guide inside an SRAM (42 in full-10, 112 in full-11 with met2's reserve at 0.3, 28 in full-8 at 46%) | full-12 |
 | Setup at global routing | slack at least 0 | -0.212 ns at one endpoint (tile 1's partial sum), hold +0.053 ns (full-10: -0.980 ns on the threshold registers, fixed in 044ffbd) | full-12 |
@@ -82,9 +82,9 @@ of `full-12` from fb800f7 (its stages up to the clock tree are full-11's),
 and those of `full-15`, `full-16` and `full-19` from 16f0efa (the stages up
 to the clock tree are full-11's, whose flow they share; full-16 and full-19
 without the timing ECO).
-The skew and insertion figures are `scripts/clock_targets.tcl` of this commit
-on full-16's final database and views, which leaves out the six antenna
-diodes on the clock tree. This commit's RTL is 5eb1ab8's. Mutant and
+The skew and insertion figures are `scripts/clock_targets.tcl` of 0756784
+on full-16's and full-19's final databases and views, which leaves out the
+antenna diodes on the clock tree. This commit's RTL is 5eb1ab8's. Mutant and
 coverage figures are from `signoff run --only coverage,mutants` on the bench
 and RTL of this commit. Every SRAM timing figure rests on the typical-only
 SRAM view, so it is an estimate. Runs and their records are in `runs/`.
