@@ -270,7 +270,11 @@ met3 track to the trunk inverters' pins and met1 links between abutting tap
 cells' pins, beyond the 2 um that the report takes as pin access.
 
 CI of 16f0efa on a clean clone with an empty ``HOME``, at low priority beside
-full-15's detailed route: 7 passed, 0 failed, 1,318 s (flow 1,219 s).
+full-15's detailed route: 7 passed, 0 failed, 1,318 s (flow 1,219 s). CI of
+0756784 likewise, with only a 2-minute clock-target run beside it at its
+start: 7 passed, 0 failed, 1,257 s (flow 1,117 s, function 195 s, scan
+shift ending at 1,257 s), 57 s over the 20-minute aim that 67a25a9 met
+alone (1,000 s).
 
 full-18: every partial-sum register onto its driver (trial)
 -----------------------------------------------------------

@@ -138,7 +138,9 @@ global routing without overflow, and release 1.0. Known items:
   empty `HOME`, alone on the machine, within the aim of 20 minutes; the flow
   step 920 s of it (1,212 s for a29e9b3 beside a detailed route;
   `runs/full-9.rst`). A clean clone of 16f0efa passed 7 of 7 in 1,318 s at
-  low priority beside full-15's detailed route (`runs/full-15.rst`).
+  low priority beside full-15's detailed route, and one of 0756784 in
+  1,257 s (flow step 1,117 s) with a 2-minute clock-target run beside it at
+  its start, over the aim by 57 s (`runs/full-15.rst`).
 - The requirements estimate about 38,000 cells and the locked limits plan
   76,000; the specification corrects the planned size to 84,000
   (`runs/synth-lanes.rst`).
