@@ -76,7 +76,26 @@ foreach macro [$block getInsts] {
         continue
       }
       set start [expr { [$row_box xMin] + (($pin_x - $width / 2 - [$row_box xMin]) / $site_width) * $site_width }]
-      for { set step 0 } { $step < 400 } { incr step } {
+      # Only the steps at which one direction lies in the row can give a slot, and once a
+      # slot that far (at least step - 1 sites from the pin) can no longer beat the best
+      # one, the rest of the row is left.
+      set first_step 400
+      set last_step -1
+      foreach { low high } [list \
+          [expr { -(([$row_box xMin] + $site_width - $start) / -$site_width) }] \
+          [expr { ([$row_box xMax] - $site_width - $width - $start) / $site_width }] \
+          [expr { -(($start + $width + $site_width - [$row_box xMax]) / -$site_width) }] \
+          [expr { ($start - $site_width - [$row_box xMin]) / $site_width }]] {
+        set low [expr { max(0, $low) }]
+        if { $low <= $high } {
+          set first_step [expr { min($first_step, $low) }]
+          set last_step [expr { max($last_step, $high) }]
+        }
+      }
+      for { set step $first_step } { $step < 400 && $step <= $last_step } { incr step } {
+        if { $best != {} && abs($row_y - $pin_y) + ($step - 2) * $site_width >= [lindex $best 0] } {
+          break
+        }
         foreach sign {1 -1} {
           set left [expr { $start + $sign * $step * $site_width }]
           set right [expr { $left + $width }]
