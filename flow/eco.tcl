@@ -29,6 +29,37 @@ proc eco_parasitics { database eco_dir } {
   }
 }
 
+# Cells closer to a tie cell than its padding of one site, each with a step of one site
+# onto the tie cell
+proc nlc_tie_padding_breaks { block } {
+  set pad [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst [$block getInsts] {
+    if { ![string match "CORE*" [[$inst getMaster] getType]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend rows([$box yMin]) [list [$box xMin] [$box xMax] $inst]
+  }
+  set found {}
+  foreach y [array names rows] {
+    set cells [lsort -integer -index 0 $rows($y)]
+    set last [expr { [llength $cells] - 1 }]
+    for { set i 0 } { $i <= $last } { incr i } {
+      lassign [lindex $cells $i] x0 x1 inst
+      if { [[$inst getMaster] getName] != "sky130_fd_sc_hd__conb_1" } {
+        continue
+      }
+      if { $i > 0 && [lindex $cells [expr { $i - 1 }] 1] > $x0 - $pad } {
+        lappend found [list [[lindex $cells [expr { $i - 1 }] 2] getName] $pad]
+      }
+      if { $i < $last && [lindex $cells [expr { $i + 1 }] 0] < $x1 + $pad } {
+        lappend found [list [[lindex $cells [expr { $i + 1 }] 2] getName] [expr { -$pad }]]
+      }
+    }
+  }
+  return $found
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(NLC_SDC)
 set_propagated_clock [all_clocks]
@@ -46,7 +77,9 @@ set hold [worst_slack -corner fast -min]
 # from 102,123 to 252,770 in their first round (antenna repair of run full-1).
 source $::env(NLC_FLOW)/route_markers.tcl
 set markers [nlc_route_markers]
-if { $setup >= 0 && $hold >= 0 } {
+set buffering [expr { [info exists ::env(NLC_ECO_REPAIR_DESIGN)] && $::env(NLC_ECO_REPAIR_DESIGN) }]
+set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+if { $setup >= 0 && $hold >= 0 && !($buffering && $electrical > 0) } {
   puts "Timing ECO: none needed (setup $setup ns, hold $hold ns)"
 } elseif { $markers > 0 } {
   puts "Timing ECO skipped: detailed routing left markers ($markers or more in its report);\
@@ -75,18 +108,49 @@ if { $setup >= 0 && $hold >= 0 } {
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
   # Sizing and pin swaps only: buffering builds its trees from global routes, and a
-  # routed database has none that reach every pin (RSZ-0074). The fill step has erased
+  # routed database has none that reach every pin (RSZ-0074). Nor does repair_design
+  # serve here: the nets that its buffers make have no parasitics in the extracted
+  # file, so it drove them as if they had no wire, and on full-15's final route it put
+  # buf_1 repeaters on input-stage nets of 0.26 and 0.33 pF, which took setup to
+  # -7.737 ns after the reroute (run full-22). The fill step has erased
   # SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN, so the margins come from settings of
   # their own.
   repair_timing_helper -sequence sizeup,swap \
     -setup_margin $::env(NLC_ECO_SETUP_MARGIN) -hold_margin $::env(NLC_ECO_HOLD_MARGIN)
+  # Slew and capacitance by buffering (NLC_ECO_REPAIR_DESIGN = 1, a trial): after the
+  # sizing the parasitics of every net are estimated from the placement, as before
+  # routing, so that the nets that the buffers make are estimated like the rest.
+  if { $buffering } {
+    puts "Timing ECO: $electrical slew and capacitance misses before buffering"
+    estimate_parasitics -placement
+    repair_design_helper
+  }
 
-  # Legalize only new and resized cells
+  # Legalize only new and resized cells, and the cells inside a tie cell's padding
+  # Antenna repair after detailed routing places its diodes without the tie cells'
+  # padding: on full-15's final route two port-1 tie cells of u_buffer_1 had a cell
+  # within a site, and the placement check below then stopped the ECO (DPL-0011,
+  # run full-22). The tie cells there are firm, so their neighbours are legalized
+  # again, and their nets routed again. The detailed placer leaves a cell that overlaps
+  # nothing where it is, so each of them first steps one site onto the tie cell.
+  set relegalize {}
+  foreach entry [nlc_tie_padding_breaks $block] {
+    lassign $entry name step
+    set inst [$block findInst $name]
+    if { [$inst getPlacementStatus] != "PLACED" } {
+      puts "Timing ECO: [$inst getName] lies inside a tie cell's padding but is [$inst getPlacementStatus]"
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr { $x + $step }] $y
+    lappend relegalize $name
+  }
+  puts "Timing ECO: [llength $relegalize] cells inside a tie cell's padding are legalized again"
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [info exists before($name)] && [lindex $before($name) 0] == [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] == "PLACED" } {
+      && [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $relegalize $name] < 0 } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -128,6 +192,35 @@ if { $setup >= 0 && $hold >= 0 } {
       }
     }
   }
+  # The clock port net and the non-default rules
+  # A detailed router started on this routed database in a session of its own rewrites
+  # the clk port net's first segment from the pin's met3 onto met2 without a via, so
+  # that the port is open (full-16's and full-17's ECO), even where it routes nothing
+  # and with every rule taken off (runs eco-1 and eco-2); and it reads the wires that
+  # the trunk rule and the clock tree's rule drew with 43 spacing markers that the router
+  # that drew them had not found (run full-19), of which 3 stay with the rules off
+  # (eco-1). So clk loses its wire and is routed again
+  # here with the rest, its pins reconnected so that the global router routes it
+  # again too, and the other nets under a rule keep their wires under the default rule
+  # for this route and take their rules back before the database is written.
+  set clk_net [$block findNet clk]
+  set clk_held [$clk_net isDoNotTouch]
+  $clk_net setDoNotTouch 0
+  foreach iterm [$clk_net getITerms] {
+    $iterm disconnect
+    $iterm connect $clk_net
+  }
+  $clk_net setDoNotTouch $clk_held
+  dict set changed clk 1
+  set ruled {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" && ![dict exists $changed [$net getName]] } {
+      lappend ruled [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "Timing ECO: [llength $ruled] nets keep their wires under the default rule for the route"
   set rerouted 0
   foreach net_name [dict keys $changed] {
     set net [$block findNet $net_name]
@@ -144,18 +237,26 @@ if { $setup >= 0 && $hold >= 0 } {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $eco_dir/maze.log \
     -droute_end_iter $::env(NLC_DRT_REPAIR_END_ITER) -verbose 1]
   detailed_route {*}$route_args
+  write_db $eco_dir/5_2_eco_route.odb
 
   # Antennas
   set round 0
   source $::env(NLC_FLOW)/antenna_lib.tcl
+  # The repair's own incremental global route ends with the overflow that the ECO's
+  # route allowed, and without -allow_congestion it marks its guides as congested, on
+  # which the detailed router stops (DRT-0352, run full-22).
   while { $round < $::env(NLC_ANTENNA_ROUNDS) && [check_antennas] } {
-    nlc_repair_antennas
+    nlc_repair_antennas -allow_congestion
     detailed_route {*}$route_args
     incr round
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
   if { ![design_is_routed] } {
     error "the timing ECO left unrouted nets"
+  }
+  foreach entry $ruled {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
   }
   write_db $eco_dir/5_2_eco.odb
 
