@@ -192,17 +192,16 @@ if { $setup >= 0 && $hold >= 0 && !($buffering && $electrical > 0) } {
       }
     }
   }
-  # The clock port net and the non-default rules
+  # The clock port net
   # A detailed router started on this routed database in a session of its own rewrites
   # the clk port net's first segment from the pin's met3 onto met2 without a via, so
   # that the port is open (full-16's and full-17's ECO), even where it routes nothing
-  # and with every rule taken off (runs eco-1 and eco-2); and it reads the wires that
-  # the trunk rule and the clock tree's rule drew with 43 spacing markers that the router
-  # that drew them had not found (run full-19), of which 3 stay with the rules off
-  # (eco-1). So clk loses its wire and is routed again
-  # here with the rest, its pins reconnected so that the global router routes it
-  # again too, and the other nets under a rule keep their wires under the default rule
-  # for this route and take their rules back before the database is written.
+  # and with every rule taken off (runs eco-1 and eco-2). So clk loses its wire and is
+  # routed again here with the rest, its pins reconnected so that the global router
+  # routes it again too. The nets under the trunk rule and the clock tree's rule keep
+  # their rules: the router reads 43 spacing faults on them (run full-19) and routes
+  # those pieces again under the rules. With the rules taken off for the route (run
+  # full-22) the router wrote every ruled net back at the default width.
   set clk_net [$block findNet clk]
   set clk_held [$clk_net isDoNotTouch]
   $clk_net setDoNotTouch 0
@@ -212,15 +211,6 @@ if { $setup >= 0 && $hold >= 0 && !($buffering && $electrical > 0) } {
   }
   $clk_net setDoNotTouch $clk_held
   dict set changed clk 1
-  set ruled {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if { $rule != "NULL" && ![dict exists $changed [$net getName]] } {
-      lappend ruled [list $net $rule]
-      $net setNonDefaultRule NULL
-    }
-  }
-  puts "Timing ECO: [llength $ruled] nets keep their wires under the default rule for the route"
   set rerouted 0
   foreach net_name [dict keys $changed] {
     set net [$block findNet $net_name]
@@ -254,14 +244,17 @@ if { $setup >= 0 && $hold >= 0 && !($buffering && $electrical > 0) } {
   if { ![design_is_routed] } {
     error "the timing ECO left unrouted nets"
   }
-  foreach entry $ruled {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
-  }
   write_db $eco_dir/5_2_eco.odb
 
   # Timing after the repair
   eco_parasitics $eco_dir/5_2_eco.odb $eco_dir
   set ::env(NLC_STAGE) 5_2_eco
   source $::env(NLC_FLOW)/route_report.tcl
+
+  # The antenna rounds place their diodes without the tie cells' padding, and the
+  # fill step's placement check then failed on two tie cells (run full-22, try 4).
+  # The padding goes here, as in the fill step without an ECO (full-16, full-19),
+  # and the DRC deck judges what lies beside a tie cell: full-19's passed with three
+  # diodes of the repair after detailed routing beside the same two tie cells.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 }

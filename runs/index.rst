@@ -122,6 +122,32 @@ full-18         16f0efa +  global routing,      not read  not read  not read  73
 full-19         16f0efa    GDS, views, signoff  -1.287    -18.36    +0.079    26         pass  full-15's route after three
                            (ECO left out)                                                      antenna rounds: 2 nets over
                                                                                                the ratio
+eco-1           16f0efa    detailed routing in  not read  not read  not read  26         n/a   full-15's final route with
+                           a fresh session,                                                    every rule off: 3 markers (43
+                           rounds 0 and 1                                                      with the rules), clk rewritten
+                           (trial)                                                             open
+eco-2           16f0efa    detailed routing in  not read  not read  not read  26         n/a   only clk's wire changes, with
+                           a fresh session, no                                                 no round
+                           round (trial)
+full-20         3e52021 +  placement (trial),   +0.271    0.00      +0.026    not run    n/a   net weight 5: the same global
+                margins,   stopped                                                             placement as full-21 and CI
+                net weight
+full-22         0f8bea2    timing ECO (fill     -0.505    -2.19     +0.012    26         fail  full-19's route with 393 cells
+                           completed outside                                                   up-sized: no antenna net, but
+                           the step), GDS,                                                     two trunk nets open, rules off
+                           views, signoff                                                      for the reroute
+full-21         3e52021 +  global routing,      +0.050    0.00      +0.051    28         n/a   slew margin 50, cap margin 20
+                margins    stopped by the guide                                                from placement: 766 buffers at
+                           check                                                               placement, 1 guide in
+                                                                                               u_buffer_2's corner
+full-23         f4f1870 +  global routing,      +0.008    0.00      +0.040    26         n/a   margins from global routing:
+                margins at stopped by the guide                                                888 buffers, the same corner
+                global     check                                                               guide
+                routing
+full-24         0f8bea2 +  timing ECO trial,    not read  not read  not read  26         n/a   115 buffers on estimated
+                buffering  running                                                             parasitics after the sizing
+full-25         this       timing ECO, running  not read  not read  not read  26         n/a   the ECO with every rule kept
+                commit
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
@@ -130,7 +156,8 @@ Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
 ``full-2.rst`` (full-2 and full-3), ``grid-1.rst``, ``grid-2.rst``, ``full-4.rst`` (full-4 and full-5), ``grid-3.rst``, ``lvs-1.rst``, ``ci-1.rst``,
 ``views-1.rst``, ``place-8.rst`` (place-8, p8e, full-6, full-7 and
 full-8's placement), ``full-9.rst`` (full-8's routing, layers-1, fa-1,
-full-9 and full-10) and ``full-15.rst`` (ant-1, full-15 to full-18). The run
+full-9 and full-10), ``full-15.rst`` (ant-1, full-15 to full-19) and
+``full-20.rst`` (eco-1, eco-2, full-20 to full-25). The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures

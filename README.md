@@ -18,42 +18,53 @@ Status
 ------
 
 The design is **not signed off**. The last complete sign-off runs are
-`full-16` and `full-19` (`runs/full-15.rst`): the present netlist
-(compressors in the kit's full-adder cells, 54,112 cells after synthesis) on
-full-15's route, which reached no router markers after round 21, taken
-through fill, GDS, the views, the whole `signoff run` and the own checks with
-the timing ECO left out; full-16 reads the route before the antenna repair
-after detailed routing, full-19 the route after its three rounds. Routing,
-DRC, LVS, clocks, goals, grid, IR, power and the function checks pass in
-both; setup, slew and capacitance, and antennas fail (full-19: setup
--1.287 ns, 2 nets over the antenna ratio). Every miss is listed in
-`signoff/pending`.
+`full-16` and `full-19` (`runs/full-15.rst`) and `full-22`
+(`runs/full-20.rst`): the present netlist (compressors in the kit's
+full-adder cells, 54,112 cells after synthesis) on full-15's route, which
+reached no router markers after round 21. full-16 reads that route before
+the antenna repair after detailed routing and full-19 after its three
+rounds, both with the timing ECO left out; full-22 takes full-19's route
+through the timing ECO (393 cells up-sized, a reroute to no markers, two
+antenna rounds to none). Routing, DRC, LVS, clocks, goals, grid, IR, power
+and the function checks pass in full-16 and full-19; setup, slew and
+capacitance, and antennas fail there (full-19: setup -1.287 ns, 2 nets over
+the antenna ratio). full-22 reads setup -0.505 ns at the slow corner and no
+net over the antenna ratio, but its reroute wrote the trunk nets back at the
+default width (their rule was off for the route) and left two of them open
+(`clk_trunk_root_net` and `clk_trunk_4_7_net`: signoff's routing, LVS,
+parasitics and DRC checks fail on them), so it is not a candidate for
+release; run `full-25` repeats it with the rules kept. Every miss is
+listed in `signoff/pending`.
 
-What changed since full-12: antenna repair moved to global routing (jumpers
-and diodes to a 30% margin, 740 nets over the ratio to 3 in full-15, 6,049
-diodes), and the detailed router routed the diodes with everything else in
-6,587 s. The detailed routes of 119 nets are still over the ratio, and every
-repair or ECO after detailed routing is expensive here: the router's first
-rounds rip up every net in their regions, so 46 resized cells' nets cost a
-72-minute reroute (full-16's ECO), and such a reroute left the clock port
-net open, which stopped the extraction after it (full-16, full-17).
+What changed since full-19: the timing ECO (`flow/eco.tcl`) now runs on the
+routed database. A detailed router started in a session of its own rewrites
+the `clk` port net open as it reads it (runs eco-1 and eco-2), so the ECO
+routes `clk` again with the nets it changes; it moves the antenna diodes that
+sit inside a tie cell's padding, and its antenna rounds allow the global
+router's overflow, as its own reroute does. Buffering in the ECO with
+`repair_design` on the extracted parasitics put buf_1 repeaters on long
+nets and took setup to -7.737 ns (full-22, try 3), so the ECO sizes cells and
+swaps pins only; buffering on estimated parasitics is a trial (`full-24`).
 
 The timing miss has one cause: the partial-sum registers of the outer tiles
 sit with the final sum over T2 instead of beside their tile's last adder
-stage, so a 560 to 1,500 um wire loaded with up to 24 antenna diodes ends six
-levels of full adders (slew up to 4.92 ns at the slow corner). Run `full-18`
-(a trial) moves every partial-sum register onto the cell that drives it after
-global placement.
+stage, so a 500 um or longer wire loaded with antenna diodes ends six levels
+of full adders. After the ECO, tile 1's last-level buffer (a buf_6, the
+largest of its footprint) still drives 0.48 pF with a slew of 2.0 ns at the
+register. Moving the registers onto their drivers (full-13, full-18) or
+buffering with margins from global routing on (full-21, full-23: setup
++0.008 ns at global routing) each left a global-route guide in an SRAM corner
+at the middle gap's mouth, where the guide check stopped the flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, and routing, drc, lvs, clocks and goals failed only on their pending rows, since removed; slack, electrical and antenna stay open | full-16, full-19 |
-| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -1.287 ns in func, 48 of 12,224 endpoints, the outer tiles' partial-sum registers (signoff; full-16: -1.906 ns); -0.212 ns at global routing | full-19 |
-| Hold, ff_n40C_1v95 | slack at least 0 | +0.079 ns (signoff) | full-16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL. full-19: 20 checks pass, slack, electrical and antenna open. full-22 (after the timing ECO): 21 pass, slack and electrical open; routing, lvs, drc and parasitics fail on two trunk nets that its reroute left open, and antenna passes | full-19, full-22 |
+| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -0.505 ns in func after the timing ECO, 15 of 12,224 endpoints, tile 1's partial-sum registers (signoff); -1.287 ns without it (full-19), -0.212 ns at global routing | full-22 |
+| Hold, ff_n40C_1v95 | slack at least 0 | +0.012 ns after the timing ECO, +0.079 ns without it (signoff) | full-22, full-19 |
 | Detailed-route markers | none | none after round 21 (53,084 after round 0), signoff's routing check passes; full-12 likewise after round 19 | full-15, full-16 |
-| Antennas | none | 2 nets over the ratio after three repairs after detailed routing (740 to 3 by the repair at global routing, 119 after detailed routing, then 21, 4 and 2) | full-19 |
+| Antennas | none | 2 nets over the ratio after three repairs after detailed routing (740 to 3 by the repair at global routing, 119 after detailed routing, then 21, 4 and 2); none after the ECO's two rounds, on a route with two trunk nets open | full-19, full-22 |
 | DRC, LVS | clean | clean (the kit's deck; density not checked; the SRAMs as black boxes in both) | full-16, full-19 |
-| Slew and capacitance | within limits | 1,607 slew and 48 capacitance pins over at the slow corner (worst 4.896 ns, 575.3 fF; full-16: 1,637 and 52) | full-19 |
+| Slew and capacitance | within limits | 1,523 slew and 43 capacitance pins over at the slow corner after the ECO (worst 4.706 ns, 614.5 fF; full-19: 1,607 and 48) | full-22 |
 | Clock slew | 150 ps at the typical corner | 134.52 ps at most (signoff's clocks check) | full-19 |
 | Power | reported | 106.8 mW on the bench workload, 64.8 mW of it the SRAMs' estimate (signoff's power check) | full-19 |
 | Static IR drop | 3% per rail | 0.76% VDD, 0.68% VSS (13.7 and 12.3 mV worst) | full-16 |
@@ -81,7 +92,9 @@ loaded on the accept condition), those of `full-11` from 5eb1ab8, those
 of `full-12` from fb800f7 (its stages up to the clock tree are full-11's),
 and those of `full-15`, `full-16` and `full-19` from 16f0efa (the stages up
 to the clock tree are full-11's, whose flow they share; full-16 and full-19
-without the timing ECO).
+without the timing ECO). Those of `full-22` are full-19's route through the
+timing ECO of 0f8bea2 (its fill database completed outside the step), whose
+reroute had the ruled nets' rules off; this commit's ECO keeps them.
 The skew and insertion figures are `scripts/clock_targets.tcl` of 0756784
 on full-16's and full-19's final databases and views, which leaves out the
 antenna diodes on the clock tree. This commit's RTL is 5eb1ab8's. Mutant and
@@ -100,9 +113,10 @@ guides inside an SRAM, detailed routing to no markers with signoff's routing
 check passing, DRC and LVS, the clock-tree insertion and skew targets and the clock
 slew on the routed database, and the grid and IR checks on the present grid
 (full-16). Open: setup, slew and capacitance (the partial-sum registers'
-placement), antennas after detailed routing, an ECO whose reroute keeps the
-clock port net whole, the trunk layers, the 46% start,
-global routing without overflow, and release 1.0. Known items:
+placement), a timing ECO whose reroute keeps every clock net whole (in
+full-22 `clk` stayed whole and two trunk nets opened; full-25 keeps the
+rules), antennas on such a route, the trunk layers, the 46% start, global
+routing without overflow, and release 1.0. Known items:
 
 - Detailed routing converges: full-10, full-12 and full-15 reached no
   markers after rounds 13, 19 and 21 (95, 113 and 110 minutes). Until the
@@ -122,14 +136,19 @@ global routing without overflow, and release 1.0. Known items:
   router's first rounds rip up every net in their regions (full-15's repair:
   119 to 21 to 4 nets in two rounds; `runs/full-15.rst`).
 - The timing ECO (flow/eco.tcl, before the filler cells) sizes cells and
-  swaps pins. Its reroute after full-15's route left the `clk` port net open
-  (a met3 stub at the port and a met2 path from the same point without a
-  via), and the extraction then wrote a parasitics file that the timer
-  rejects; full-16's sign-off run therefore reads the route without the ECO.
+  swaps pins, routes `clk` again with the nets it changes (a router started
+  on the routed database rewrites the clock port net open), and repairs
+  antennas with a reroute after each round. On full-19's route it took setup
+  from -1.287 to -0.505 ns in 95 minutes (full-22). Its buffering with
+  `repair_design` on extracted parasitics failed (-7.737 ns), and any ECO
+  reroute costs 40 to 60 minutes here, since the router's first rounds rip
+  up every net in their regions.
 - Setup, slew and capacitance miss on the channel-long nets from the outer
   tiles' last adder stages to their partial-sum registers, which the placer
-  puts with the final sum over T2; run full-18 (a trial) moves the registers
-  onto their drivers after global placement.
+  puts with the final sum over T2. Moving the registers onto their drivers
+  (full-13, full-18) and repair margins for slew (full-21, full-23) both met
+  setup at global routing but left a guide in an SRAM corner at the middle
+  gap's mouth.
 - The trunk nets keep 46.8 um of met1 and met2 away from pins in all: met2
   drops from the trunk's met3 track to the trunk inverters' pins and met1
   links between abutting tap cells, beyond the 2 um that the report takes
@@ -140,7 +159,10 @@ global routing without overflow, and release 1.0. Known items:
   `runs/full-9.rst`). A clean clone of 16f0efa passed 7 of 7 in 1,318 s at
   low priority beside full-15's detailed route, and one of 0756784 in
   1,257 s (flow step 1,117 s) with a 2-minute clock-target run beside it at
-  its start, over the aim by 57 s (`runs/full-15.rst`).
+  its start, over the aim by 57 s (`runs/full-15.rst`). The tap step's tie
+  search then took 120 of its 129 s; it now skips steps that cannot give a
+  slot, with the same placement, in 6 to 8 s. A clean clone of 0f8bea2
+  passed 7 of 7 in 1,329 s beside two ECO routes (`runs/full-20.rst`).
 - The requirements estimate about 38,000 cells and the locked limits plan
   76,000; the specification corrects the planned size to 84,000
   (`runs/synth-lanes.rst`).
