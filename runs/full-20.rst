@@ -243,7 +243,7 @@ full-24 and full-25 (running when this record was written)
   10 fanout misses and put 115 buffers in 71 nets (165 cells resized), and
   1,365 nets are routed again. Its reroute runs with the rules off, as
   full-22's did.
-* full-25: this commit's ECO (sizing only, every rule kept, ``clk`` routed
+* full-25: e1c7f33's ECO (sizing only, every rule kept, ``clk`` routed
   again) on the same route: 10,228 markers after round 0 (full-22: 9,932).
 
 CI

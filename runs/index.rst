@@ -146,8 +146,7 @@ full-23         f4f1870 +  global routing,      +0.008    0.00      +0.040    26
                 routing
 full-24         0f8bea2 +  timing ECO trial,    not read  not read  not read  26         n/a   115 buffers on estimated
                 buffering  running                                                             parasitics after the sizing
-full-25         this       timing ECO, running  not read  not read  not read  26         n/a   the ECO with every rule kept
-                commit
+full-25         e1c7f33    timing ECO, running  not read  not read  not read  26         n/a   the ECO with every rule kept
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
