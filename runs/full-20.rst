@@ -253,4 +253,7 @@ A clean clone of 0f8bea2 with an empty ``HOME``, beside the routes of
 full-22 and full-24: 7 passed, 0 failed, 1,329 s (flow 1,172 s, function
 246 s, scan shift ending at 1,329 s). Its tap step took 8 s (full-12's
 placement database, sha fed8003, as before), against 129 s on 0756784's
-clone; global placement took 871 s beside the routes, against 762 s.
+clone; global placement took 871 s beside the routes, against 762 s. A
+clean clone of 828789d likewise, beside full-24's and full-25's routes: 7
+passed, 0 failed, 1,203 s (flow 1,074 s, function 228 s, scan shift ending
+at 1,203 s).

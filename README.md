@@ -161,8 +161,9 @@ routing without overflow, and release 1.0. Known items:
   1,257 s (flow step 1,117 s) with a 2-minute clock-target run beside it at
   its start, over the aim by 57 s (`runs/full-15.rst`). The tap step's tie
   search then took 120 of its 129 s; it now skips steps that cannot give a
-  slot, with the same placement, in 6 to 8 s. A clean clone of 0f8bea2
-  passed 7 of 7 in 1,329 s beside two ECO routes (`runs/full-20.rst`).
+  slot, with the same placement, in 6 to 8 s. Clean clones of 0f8bea2 and
+  828789d passed 7 of 7 in 1,329 s and 1,203 s beside two ECO routes
+  (`runs/full-20.rst`).
 - The requirements estimate about 38,000 cells and the locked limits plan
   76,000; the specification corrects the planned size to 84,000
   (`runs/synth-lanes.rst`).
