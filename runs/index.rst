@@ -144,8 +144,10 @@ full-23         f4f1870 +  global routing,      +0.008    0.00      +0.040    26
                 margins at stopped by the guide                                                888 buffers, the same corner
                 global     check                                                               guide
                 routing
-full-24         0f8bea2 +  timing ECO trial,    not read  not read  not read  26         n/a   115 buffers on estimated
-                buffering  running                                                             parasitics after the sizing
+full-24         0f8bea2 +  timing ECO trial     -0.887    -5.80     -0.010    26         n/a   115 buffers on estimated
+                buffering  (rules off)                                                         parasitics after the sizing,
+                                                                                               delay cells among them;
+                                                                                               antennas to none
 full-25         e1c7f33    timing ECO, running  not read  not read  not read  26         n/a   the ECO with every rule kept
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
