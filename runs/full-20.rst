@@ -233,8 +233,8 @@ about zero, and again the reroutes after the repair leave one met1 guide in
 margins are therefore not taken into the flow yet: the guides at that corner
 need relief first.
 
-full-24 and full-25 (running when this record was written)
------------------------------------------------------------
+full-24 and full-25
+-------------------
 
 * full-24 (trial): the ECO of 0f8bea2 with ``NLC_ECO_REPAIR_DESIGN`` = 1,
   ``SLEW_MARGIN`` 30 and ``CAP_MARGIN`` 20 on full-15's final route: after
@@ -257,7 +257,31 @@ full-24 and full-25 (running when this record was written)
   repeaters, into a lane. The buffering option stays off; the resizer would
   need the delay cells kept out of its buffer list first.
 * full-25: e1c7f33's ECO (sizing only, every rule kept, ``clk`` routed
-  again) on the same route: 10,228 markers after round 0 (full-22: 9,932).
+  again) on the same route: 10,228 markers after round 0 (full-22: 9,932),
+  none after round 21 (10,228, 5,150, 4,097, 2,787, 1,604, ... 29, 22, 22,
+  22, 0); 5 nets over the antenna ratio, 56 diodes, and the reroute after
+  them was at 49 markers when this record was written. The database that
+  the ECO keeps after its first reroute (``eco/5_2_eco_route.odb``),
+  extracted at the slow corner outside the flow (``flow/eco_extract.tcl``,
+  56 s) and read for opens (below), has four trunk nets open:
+  ``clk_trunk_0_3_net``, ``clk_trunk_2_3_net``, ``clk_trunk_4_7_net`` and
+  ``clk_trunk_root_net``, each in two pieces; ``clk`` is whole. With the
+  rules kept the router routed the trunk nets again under them (more wire
+  elements than the first route: ``clk_trunk_root_net`` 228 to 339), and
+  opened more of them than with the rules off.
+
+Reading a parasitics file for opens: for each net of the file, the
+resistors join its nodes, and a net whose pins fall into more than one
+joined piece is open (a script outside the checkout, 5 s for the 56,743
+loaded nets). On full-22's extracted file it finds exactly the two nets of
+signoff's routing and LVS checks; on full-15's final route (full-19) none.
+
+A detailed router started on this routed database in a session of its own
+therefore opens trunk nets wherever it routes them again, whether their
+rules are on or off, and the port net ``clk`` even when it routes nothing.
+The timing ECO's reroute must leave the trunk alone (or run in the routing
+session, where the antenna rounds kept it whole); until then no ECO'd
+database is a release candidate, and the flow's ECO is not.
 
 CI
 --

@@ -148,7 +148,10 @@ full-24         0f8bea2 +  timing ECO trial     -0.887    -5.80     -0.010    26
                 buffering  (rules off)                                                         parasitics after the sizing,
                                                                                                delay cells among them;
                                                                                                antennas to none
-full-25         e1c7f33    timing ECO, running  not read  not read  not read  26         n/a   the ECO with every rule kept
+full-25         e1c7f33    timing ECO, stopped  not read  not read  not read  26         n/a   every rule kept: four trunk
+                           by the session's end                                                nets open after the reroute
+                           in its first antenna
+                           round
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``

@@ -33,7 +33,10 @@ net over the antenna ratio, but its reroute wrote the trunk nets back at the
 default width (their rule was off for the route) and left two of them open
 (`clk_trunk_root_net` and `clk_trunk_4_7_net`: signoff's routing, LVS,
 parasitics and DRC checks fail on them), so it is not a candidate for
-release; run `full-25` repeats it with the rules kept. Every miss is
+release. Run `full-25` repeated it with the rules kept, and its reroute
+opened four trunk nets: a router started on the routed database opens the
+trunk nets it routes again, rules or not, so the timing ECO has to leave
+the trunk alone before it can serve. Every miss is
 listed in `signoff/pending`.
 
 What changed since full-19: the timing ECO (`flow/eco.tcl`) now runs on the
@@ -113,10 +116,11 @@ guides inside an SRAM, detailed routing to no markers with signoff's routing
 check passing, DRC and LVS, the clock-tree insertion and skew targets and the clock
 slew on the routed database, and the grid and IR checks on the present grid
 (full-16). Open: setup, slew and capacitance (the partial-sum registers'
-placement), a timing ECO whose reroute keeps every clock net whole (in
-full-22 `clk` stayed whole and two trunk nets opened; full-25 keeps the
-rules), antennas on such a route, the trunk layers, the 46% start, global
-routing without overflow, and release 1.0. Known items:
+placement), a timing ECO whose reroute keeps every clock net whole (`clk`
+stays whole now; two trunk nets opened in full-22 with the rules off and
+four in full-25 with them on), antennas on such a route, the trunk layers,
+the 46% start, global routing without overflow, and release 1.0. Known
+items:
 
 - Detailed routing converges: full-10, full-12 and full-15 reached no
   markers after rounds 13, 19 and 21 (95, 113 and 110 minutes). Until the
