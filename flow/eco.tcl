@@ -60,6 +60,85 @@ proc nlc_tie_padding_breaks { block } {
   return $found
 }
 
+# Nets under a non-default rule, held out of the reroute
+# The detailed router reads a routed net's wire at the default width of each layer: it
+# skips the rule in the stored wire. A router started on a routed database thus reads
+# the trunk (twice the minimum width and spacing on met3 and met4) as too narrow, routes
+# its nets again and has left them open: full-22 opened two trunk nets with the rules
+# taken off, full-25 four with them kept, and the clk port net was rewritten open from
+# its met3 pin (eco-1, eco-2). None of these nets changes in the ECO: their cells are
+# held against sizing. So each ruled net that the ECO leaves alone becomes a special net
+# for the reroute, with its wire copied shape by shape, at its true width, into special
+# wiring: the router then reads it as fixed metal of that net, routes the other nets
+# around it and writes nothing to it. Its global-route guides go, since it is not
+# routed. The stored wire itself stays untouched throughout.
+proc nlc_wire_shapes { wire } {
+  set shapes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  $itr begin $wire
+  while { [$itr getNextPath $path] } {
+    while { [$itr getNextShape $pshape] } {
+      set shape [$pshape cget -shape]
+      set point [$pshape cget -point]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via [$point getX] [$point getY]]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc nlc_hold_ruled_nets { block changed } {
+  set held {}
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] == "NULL" || [$net isSpecial] || [$net getWire] == "NULL" \
+      || [dict exists $changed [$net getName]] } {
+      continue
+    }
+    set shapes [nlc_wire_shapes [$net getWire]]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if { [lindex $shape 0] == "via" } {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      } else {
+        lassign $shape kind layer x0 y0 x1 y1
+        set direction [expr { $x1 - $x0 >= $y1 - $y0 ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL }]
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE $direction
+      }
+    }
+    $net clearGuides
+    $net setSpecial
+    lappend held [list [$net getName] $shapes]
+  }
+  return $held
+}
+
+# The held nets return to routed nets; each one's wire must be as it was when held.
+proc nlc_release_ruled_nets { block held } {
+  foreach entry $held {
+    lassign $entry name shapes
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if { [nlc_wire_shapes [$net getWire]] != $shapes } {
+      error "the held net $name changed its wire in the reroute"
+    }
+  }
+  puts "Timing ECO: [llength $held] held nets released, each with its wire as before"
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(NLC_SDC)
 set_propagated_clock [all_clocks]
@@ -192,25 +271,6 @@ if { $setup >= 0 && $hold >= 0 && !($buffering && $electrical > 0) } {
       }
     }
   }
-  # The clock port net
-  # A detailed router started on this routed database in a session of its own rewrites
-  # the clk port net's first segment from the pin's met3 onto met2 without a via, so
-  # that the port is open (full-16's and full-17's ECO), even where it routes nothing
-  # and with every rule taken off (runs eco-1 and eco-2). So clk loses its wire and is
-  # routed again here with the rest, its pins reconnected so that the global router
-  # routes it again too. The nets under the trunk rule and the clock tree's rule keep
-  # their rules: the router reads 43 spacing faults on them (run full-19) and routes
-  # those pieces again under the rules. With the rules taken off for the route (run
-  # full-22) the router wrote every ruled net back at the default width.
-  set clk_net [$block findNet clk]
-  set clk_held [$clk_net isDoNotTouch]
-  $clk_net setDoNotTouch 0
-  foreach iterm [$clk_net getITerms] {
-    $iterm disconnect
-    $iterm connect $clk_net
-  }
-  $clk_net setDoNotTouch $clk_held
-  dict set changed clk 1
   set rerouted 0
   foreach net_name [dict keys $changed] {
     set net [$block findNet $net_name]
@@ -223,10 +283,16 @@ if { $setup >= 0 && $hold >= 0 && !($buffering && $electrical > 0) } {
     $rerouted nets to route again"
 
   global_route -end_incremental
+  # The ruled nets are held out of the reroute: see nlc_hold_ruled_nets.
+  set held [nlc_hold_ruled_nets $block $changed]
+  puts "Timing ECO: [llength $held] nets under a non-default rule held as fixed wiring\
+    for the reroute: [join [lmap entry $held { lindex $entry 0 }]]"
   set_thread_count $::env(NLC_ROUTE_THREADS)
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $eco_dir/maze.log \
     -droute_end_iter $::env(NLC_DRT_REPAIR_END_ITER) -verbose 1]
   detailed_route {*}$route_args
+  # Kept in case the antenna rounds fail; its ruled nets are still held (special nets
+  # with their wires copied), and nlc_release_ruled_nets returns them.
   write_db $eco_dir/5_2_eco_route.odb
 
   # Antennas
@@ -241,6 +307,7 @@ if { $setup >= 0 && $hold >= 0 && !($buffering && $electrical > 0) } {
     incr round
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  nlc_release_ruled_nets $block $held
   if { ![design_is_routed] } {
     error "the timing ECO left unrouted nets"
   }
