@@ -166,3 +166,11 @@ export NLC_DRT_REPAIR_END_ITER ?= 64
 export PRE_FILLCELL_TCL = $(NLC_FLOW)/eco.tcl
 export NLC_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export NLC_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Useful skew in the ECO for registers short of setup, before the sizing (flow/eco.tcl)
+export NLC_ECO_USEFUL_SKEW ?= 0
+# Setup slack that the useful skew aims at before sizing, for the slack that the
+# reroute of the resized cells' nets takes (0.49 ns in full-22)
+export NLC_ECO_SKEW_TARGET ?= 0.5
+# Repeaters in the ECO on the nets over their slew or capacitance limit (flow/eco.tcl)
+export NLC_ECO_REPEATERS ?= 0
+export NLC_ECO_REPEATER_CELL ?= sky130_fd_sc_hd__buf_8

@@ -29,6 +29,20 @@ proc eco_parasitics { database eco_dir } {
   }
 }
 
+# The net of each pin of a cell, in pin order ("" for none and for the supply nets)
+proc nlc_iterm_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] } {
+      lappend nets ""
+    } else {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
 # Cells closer to a tie cell than its padding of one site, each with a step of one site
 # onto the tie cell
 proc nlc_tie_padding_breaks { block } {
@@ -67,11 +81,14 @@ proc nlc_tie_padding_breaks { block } {
 # its nets again and has left them open: full-22 opened two trunk nets with the rules
 # taken off, full-25 four with them kept, and the clk port net was rewritten open from
 # its met3 pin (eco-1, eco-2). None of these nets changes in the ECO: their cells are
-# held against sizing. So each ruled net that the ECO leaves alone becomes a special net
-# for the reroute, with its wire copied shape by shape, at its true width, into special
-# wiring: the router then reads it as fixed metal of that net, routes the other nets
-# around it and writes nothing to it. Its global-route guides go, since it is not
-# routed. The stored wire itself stays untouched throughout.
+# held against sizing. So each ruled net that the ECO leaves alone is held as a fixed
+# wire: its routed wire is set aside (detached, unchanged), and the net gets a copy of
+# it, opcode for opcode, whose paths are FIXED instead of ROUTED. The router neither
+# rips up nor rewrites a FIXED wire and keeps other nets at the rule's spacing from it
+# (it still reads it at the default width), and the routed wire goes back afterwards.
+# Held as special nets instead (full-26), the nets' pins lost their access points and
+# the router stopped on DRT-0300 as it wrote its result back; it also destroys every
+# stored wire that is not FIXED as it writes, special nets' too.
 proc nlc_wire_shapes { wire } {
   set shapes {}
   set itr [odb::dbWirePathItr]
@@ -97,6 +114,47 @@ proc nlc_wire_shapes { wire } {
   return $shapes
 }
 
+# The opcodes of a wire, each with its values: layer, rule, point, via, patch
+# The decoder gives no patch extents in Tcl, so those are read from the stored data,
+# where a patch (opcode 14) holds its four offsets.
+proc nlc_wire_opcodes { wire } {
+  set patches {}
+  for { set i 0 } { $i < [$wire length] } { incr i } {
+    if { ([$wire getOpcode $i] & 31) == 14 } {
+      lappend patches [list [$wire getData $i] [$wire getData [expr { $i + 1 }]] \
+        [$wire getData [expr { $i + 2 }]] [$wire getData [expr { $i + 3 }]]]
+    }
+  }
+  set opcodes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { 1 } {
+    set opcode [$decoder next]
+    if { $opcode == $odb::dbWireDecoder_END_DECODE } {
+      break
+    } elseif { $opcode == $odb::dbWireDecoder_PATH } {
+      lappend opcodes [list path [$decoder getLayer] [$decoder getWireType]]
+    } elseif { $opcode == $odb::dbWireDecoder_RULE } {
+      lappend opcodes [list rule [$decoder getRule]]
+    } elseif { $opcode == $odb::dbWireDecoder_POINT } {
+      lappend opcodes [list point {*}[$decoder getPoint]]
+    } elseif { $opcode == $odb::dbWireDecoder_POINT_EXT } {
+      lappend opcodes [list point_ext {*}[$decoder getPoint_ext]]
+    } elseif { $opcode == $odb::dbWireDecoder_TECH_VIA } {
+      lappend opcodes [list tech_via [$decoder getTechVia]]
+    } elseif { $opcode == $odb::dbWireDecoder_VIA } {
+      lappend opcodes [list via [$decoder getVia]]
+    } elseif { $opcode == $odb::dbWireDecoder_RECT } {
+      lappend opcodes [list rect {*}[lindex $patches 0]]
+      set patches [lrange $patches 1 end]
+    } else {
+      # Junctions, shorts, virtual wires and pin marks: the router writes none of them
+      error "opcode $opcode in the wire of [[$wire getNet] getName], which the hold cannot copy"
+    }
+  }
+  return $opcodes
+}
+
 proc nlc_hold_ruled_nets { block changed } {
   set held {}
   foreach net [$block getNets] {
@@ -104,39 +162,254 @@ proc nlc_hold_ruled_nets { block changed } {
       || [dict exists $changed [$net getName]] } {
       continue
     }
-    set shapes [nlc_wire_shapes [$net getWire]]
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
-      if { [lindex $shape 0] == "via" } {
-        lassign $shape kind via x y
-        odb::dbSBox_create $swire $via $x $y STRIPE
-      } else {
-        lassign $shape kind layer x0 y0 x1 y1
-        set direction [expr { $x1 - $x0 >= $y1 - $y0 ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL }]
-        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE $direction
+    set wire [$net getWire]
+    set opcodes [nlc_wire_opcodes $wire]
+    set shapes [nlc_wire_shapes $wire]
+    $wire detach
+    set fixed [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $fixed
+    set copied {}
+    for { set i 0 } { $i < [llength $opcodes] } { incr i } {
+      set values [lassign [lindex $opcodes $i] kind]
+      switch $kind {
+        path {
+          set next [lindex $opcodes [expr { $i + 1 }]]
+          if { [lindex $next 0] == "rule" } {
+            $encoder newPath [lindex $values 0] FIXED [lindex $next 1]
+            incr i
+          } else {
+            $encoder newPath [lindex $values 0] FIXED
+          }
+        }
+        point { $encoder addPoint {*}$values }
+        point_ext { $encoder addPoint {*}$values }
+        tech_via { $encoder addTechVia {*}$values }
+        via { $encoder addVia {*}$values }
+        rect { $encoder addRect {*}$values }
+        default { error "a rule without its path in the wire of [$net getName]" }
       }
     }
-    $net clearGuides
-    $net setSpecial
-    lappend held [list [$net getName] $shapes]
+    $encoder end
+    # The copy must hold the same opcodes, its paths FIXED instead of ROUTED.
+    set expected [lmap opcode $opcodes {
+      expr { [lindex $opcode 0] == "path" ? [lreplace $opcode 2 2 FIXED] : $opcode }
+    }]
+    if { [nlc_wire_opcodes $fixed] != $expected } {
+      error "the fixed copy of [$net getName]'s wire differs from the wire"
+    }
+    lappend held [list [$net getName] $shapes $wire]
   }
   return $held
 }
 
-# The held nets return to routed nets; each one's wire must be as it was when held.
+# The held nets get their routed wires back; each must be as it was when held.
 proc nlc_release_ruled_nets { block held } {
   foreach entry $held {
-    lassign $entry name shapes
+    lassign $entry name shapes wire
     set net [$block findNet $name]
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
     }
-    $net clearSpecial
+    $wire attach $net
     if { [nlc_wire_shapes [$net getWire]] != $shapes } {
       error "the held net $name changed its wire in the reroute"
     }
   }
   puts "Timing ECO: [llength $held] held nets released, each with its wire as before"
+}
+
+# Repeaters on the nets that miss slew or capacitance on the extracted parasitics
+# The resizer's buffering serves the routed database poorly: on the extracted
+# parasitics its new nets have no wire, and it put buf_1 repeaters on 0.26 and 0.33 pF
+# nets (full-22, try 3); on the estimated ones it sees nearly none of the misses, whose
+# wires the router made longer than the estimate (full-27: 11 nets repaired, for fanout,
+# against 1,655 pins over their limits on the extracted parasitics). So each such net
+# gets one repeater of the given cell, halfway between its driver and the centre of
+# its loads, which drives all the loads; the net's antenna diodes go, since the wire
+# they protected is routed again, and the ECO's antenna rounds judge both new nets.
+# Nets of the clock, of the held rule and those driven by a port are left alone.
+proc nlc_repeaters { block report cell } {
+  set stream [open $report]
+  set pins {}
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  set nets {}
+  foreach pin_name [lsort -unique $pins] {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin == "" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net != "" } {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set added {}
+  set removed 0
+  foreach net_name [dict keys $nets] {
+    set net [dict get $nets $net_name]
+    set db_net [sta::sta_to_db_net $net]
+    if { [$db_net getSigType] == "CLOCK" || [$db_net isSpecial] || [$db_net getNonDefaultRule] != "NULL" \
+      || [llength [$db_net getBTerms]] > 0 || [$db_net isDoNotTouch] } {
+      continue
+    }
+    set driver {}
+    set loads {}
+    set diodes {}
+    set x 0
+    set y 0
+    foreach pin [get_pins -of_objects $net] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set box [$inst getBBox]
+      set pin_x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+      set pin_y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+      if { [$inst getMaster] == $diode } {
+        lappend diodes $inst
+      } elseif { [get_property $pin direction] == "output" } {
+        set driver [list $pin_x $pin_y]
+      } else {
+        lappend loads $pin
+        set x [expr { $x + $pin_x }]
+        set y [expr { $y + $pin_y }]
+      }
+    }
+    if { $driver == {} || [llength $loads] == 0 } {
+      continue
+    }
+    lassign $driver driver_x driver_y
+    set dbu [$block getDbUnitsPerMicron]
+    set mid_x [expr { ($driver_x + $x / [llength $loads]) / 2.0 / $dbu }]
+    set mid_y [expr { ($driver_y + $y / [llength $loads]) / 2.0 / $dbu }]
+    foreach inst $diodes {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    set index [llength $added]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $mid_x $mid_y] \
+      -buffer_name nlc_rep_$index -net_name nlc_rep_net_$index
+    lappend added nlc_rep_$index
+  }
+  puts "Repeaters: [llength $added] on the nets of [llength [lsort -unique $pins]] pins over their\
+    limits, $removed antenna diodes removed"
+  return $added
+}
+
+# Useful skew for registers short of setup
+# A register whose data path misses setup while the paths that it launches keep ample
+# slack gets its clock later: a clock delay cell of the kit, placed beside it, between
+# its clock pin and its leaf net. The cell is the smallest of the list that brings the
+# setup slack to the target, or else the largest that the register allows: its own
+# launch paths (setup) and the data pin that misses (hold at the fast corner) must keep
+# the margin after the delay, and its clock may come no later than the latest clock
+# of any register before the ECO, which keeps the tree's insertion delay and skew
+# (the specification's clock targets) as they were. The scan data pins are left to the hold repair that
+# follows: on full-19's route the scan links that end at these registers had 0.14 to
+# 0.32 ns of hold slack (trial skew-1), less than the delay that most of them need.
+# The cells are chosen on the extracted parasitics before any sizing, since the
+# reroute of the resized cells' nets took 0.49 ns more from tile 1's partial sums than
+# the timing before it showed (full-22: -0.078 ns estimated, -0.564 ns after); each
+# new net is timed without wire, and the timing after the reroute judges the result.
+proc nlc_useful_skew { block target margin } {
+  set cells {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+  set db [ord::get_db]
+  set added {}
+  # The latest clock arrival at any register now: no delay cell may make a clock later,
+  # so that the tree's insertion delay and skew stay as they are.
+  set latest 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { [string is double -strict $arrival] && $arrival > $latest } {
+      set latest $arrival
+    }
+  }
+  puts [format "Useful skew: latest clock arrival at a register %.3f ns" $latest]
+  # The paths are read after the arrivals above, which leave earlier path objects stale.
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set registers {}
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set cell [get_cells -of_objects $endpoint]
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    if { [$inst findITerm CLK] == "NULL" || [dict exists $registers $name] } {
+      continue
+    }
+    dict set registers $name [list $slack $endpoint $cell]
+  }
+  foreach name [dict keys $registers] {
+    lassign [dict get $registers $name] slack endpoint cell
+    set inst [$block findInst $name]
+    set clk_iterm [$inst findITerm CLK]
+    set leaf [$clk_iterm getNet]
+    if { $leaf == "NULL" || [$leaf isSpecial] || [$leaf getNonDefaultRule] != "NULL" } {
+      puts "Useful skew: $name left alone (its clock pin is on no leaf net)"
+      continue
+    }
+    set clk_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set launch [lindex [find_timing_paths -from $clk_pin -path_delay max -corner slow] 0]
+    set launch_slack [expr { $launch == "" ? 1e9 : [get_property $launch slack] }]
+    set hold_path [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0]
+    set hold_slack [expr { $hold_path == "" ? 1e9 : [get_property $hold_path slack] }]
+    set index [llength $added]
+    set net_held [$leaf isDoNotTouch]
+    $leaf setDoNotTouch 0
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $cells 0]] nlc_skew_$index]
+    set net [odb::dbNet_create $block nlc_skew_net_$index]
+    $net setSigType CLOCK
+    $clk_iterm disconnect
+    $clk_iterm connect $net
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm X] connect $net
+    set chosen {}
+    foreach master $cells {
+      if { [[$buffer getMaster] getName] != $master } {
+        $buffer swapMaster [$db findMaster $master]
+      }
+      set after [get_property [lindex [find_timing_paths -to $endpoint -path_delay max \
+        -corner slow] 0] slack]
+      set gain [expr { $after - $slack }]
+      set launch_after [expr { $launch_slack - $gain }]
+      set hold_after [expr { $hold_slack - $gain }]
+      set arrival [get_property $clk_pin arrival_max_rise]
+      if { $launch_after < $margin || $hold_after < $margin || $arrival > $latest } {
+        break
+      }
+      set chosen [list $master $after $launch_after $hold_after]
+      if { $after >= $target } {
+        break
+      }
+    }
+    if { $chosen == {} } {
+      $clk_iterm disconnect
+      $clk_iterm connect $leaf
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      $leaf setDoNotTouch $net_held
+      puts [format "Useful skew: %s left alone (setup %.3f ns, its launch paths %.3f ns, hold %.3f ns)" \
+        $name $slack $launch_slack $hold_slack]
+      continue
+    }
+    $leaf setDoNotTouch $net_held
+    lassign $chosen master after launch_after hold_after
+    if { [[$buffer getMaster] getName] != $master } {
+      $buffer swapMaster [$db findMaster $master]
+    }
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "Useful skew: %s %.3f ns -> %.3f ns by %s (nlc_skew_%d; launch paths %.3f ns, hold %.3f ns)" \
+      $name $slack $after $master $index $launch_after $hold_after]
+    lappend added nlc_skew_$index
+  }
+  return $added
 }
 
 set ::clock_tree_built 1
@@ -164,16 +437,10 @@ if { $setup >= 0 && $hold >= 0 && !($buffering && $electrical > 0) } {
   puts "Timing ECO skipped: detailed routing left markers ($markers or more in its report);\
     setup $setup ns, hold $hold ns"
 } else {
-  # Cells before the repair
+  # Cells before the repair, each with the net of every pin
   foreach inst [$block getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        lappend nets [$net getName]
-      }
-    }
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] \
+      [nlc_iterm_nets $inst]]
   }
 
   source $::env(NLC_FLOW)/route_start.tcl
@@ -186,23 +453,41 @@ if { $setup >= 0 && $hold >= 0 && !($buffering && $electrical > 0) } {
   }
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
-  # Sizing and pin swaps only: buffering builds its trees from global routes, and a
-  # routed database has none that reach every pin (RSZ-0074). Nor does repair_design
-  # serve here: the nets that its buffers make have no parasitics in the extracted
-  # file, so it drove them as if they had no wire, and on full-15's final route it put
-  # buf_1 repeaters on input-stage nets of 0.26 and 0.33 pF, which took setup to
-  # -7.737 ns after the reroute (run full-22). The fill step has erased
-  # SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN, so the margins come from settings of
-  # their own.
+  # The resizer sizes cells and swaps pins; its buffering stays off: it builds its
+  # trees from global routes, and a routed database has none that reach every pin
+  # (RSZ-0074). Nor does repair_design serve here: the nets that its buffers make have
+  # no parasitics in the extracted file, so it drove them as if they had no wire, and
+  # on full-15's final route it put buf_1 repeaters on input-stage nets of 0.26 and
+  # 0.33 pF, which took setup to -7.737 ns after the reroute (run full-22). Repeaters
+  # come from nlc_repeaters instead. The fill step has erased SETUP_SLACK_MARGIN and
+  # HOLD_SLACK_MARGIN, so the margins come from settings of their own.
+  # Useful skew first (NLC_ECO_USEFUL_SKEW = 1); the hold repair of the sizing below
+  # then covers the scan links that the later clocks shorten.
+  if { $::env(NLC_ECO_USEFUL_SKEW) } {
+    set skewed [nlc_useful_skew $block $::env(NLC_ECO_SKEW_TARGET) $::env(NLC_ECO_SETUP_MARGIN)]
+    puts "Timing ECO: [llength $skewed] registers take a clock delay cell"
+  }
   repair_timing_helper -sequence sizeup,swap \
     -setup_margin $::env(NLC_ECO_SETUP_MARGIN) -hold_margin $::env(NLC_ECO_HOLD_MARGIN)
+  # Repeaters on the nets over their slew or capacitance limit (NLC_ECO_REPEATERS = 1)
+  if { $::env(NLC_ECO_REPEATERS) } {
+    report_check_types -max_slew -max_capacitance -violators > $eco_dir/electrical_sized.rpt
+    nlc_repeaters $block $eco_dir/electrical_sized.rpt $::env(NLC_ECO_REPEATER_CELL)
+  }
   # Slew and capacitance by buffering (NLC_ECO_REPAIR_DESIGN = 1, a trial): after the
   # sizing the parasitics of every net are estimated from the placement, as before
   # routing, so that the nets that the buffers make are estimated like the rest.
+  # The kit's delay cells are kept out of the repeaters: in full-24 the repair took
+  # clkdlybuf4s15_1 delay cells as repeaters, five in a row on a template SRAM's read
+  # path, and setup went from -0.564 ns after the sizing to -0.887 ns.
   if { $buffering } {
     puts "Timing ECO: $electrical slew and capacitance misses before buffering"
+    set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* \
+      */sky130_fd_sc_hd__dlymetal6s*}]
+    set_dont_use $delay_cells
     estimate_parasitics -placement
     repair_design_helper
+    unset_dont_use $delay_cells
   }
 
   # Legalize only new and resized cells, and the cells inside a tie cell's padding
@@ -241,33 +526,41 @@ if { $setup >= 0 && $hold >= 0 && !($buffering && $electrical > 0) } {
   check_placement -verbose
 
   # Nets to route again
+  # Every net of a cell that is new, resized or moved; where a cell keeps its master and
+  # place, only the nets that a pin left or joined (pin swaps, loads moved onto a
+  # repeater), so that a repeater on an SRAM's data pin does not reroute the SRAM's
+  # other nets.
   set changed {}
   set current {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     lappend current $name
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        lappend nets [$net getName]
+    set nets [nlc_iterm_nets $inst]
+    if { ![info exists before($name)] || [lindex $before($name) 0] != [[$inst getMaster] getName] \
+      || [lindex $before($name) 1] != [$inst getLocation] } {
+      foreach net_name $nets {
+        if { $net_name != "" } {
+          dict set changed $net_name 1
+        }
       }
-    }
-    # A pin swap changes the nets but neither master nor location.
-    if { [info exists before($name)] && $before($name) == [list [[$inst getMaster] getName] [$inst getLocation] $nets] } {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        dict set changed [$net getName] 1
+    foreach old [lindex $before($name) 2] new $nets {
+      if { $old != $new } {
+        foreach net_name [list $old $new] {
+          if { $net_name != "" } {
+            dict set changed $net_name 1
+          }
+        }
       }
     }
   }
   foreach name [array names before] {
     if { [$block findInst $name] == "NULL" } {
       foreach net_name [lindex $before($name) 2] {
-        dict set changed $net_name 1
+        if { $net_name != "" } {
+          dict set changed $net_name 1
+        }
       }
     }
   }
@@ -285,15 +578,12 @@ if { $setup >= 0 && $hold >= 0 && !($buffering && $electrical > 0) } {
   global_route -end_incremental
   # The ruled nets are held out of the reroute: see nlc_hold_ruled_nets.
   set held [nlc_hold_ruled_nets $block $changed]
-  puts "Timing ECO: [llength $held] nets under a non-default rule held as fixed wiring\
+  puts "Timing ECO: [llength $held] nets under a non-default rule held as fixed wires\
     for the reroute: [join [lmap entry $held { lindex $entry 0 }]]"
   set_thread_count $::env(NLC_ROUTE_THREADS)
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $eco_dir/maze.log \
     -droute_end_iter $::env(NLC_DRT_REPAIR_END_ITER) -verbose 1]
   detailed_route {*}$route_args
-  # Kept in case the antenna rounds fail; its ruled nets are still held (special nets
-  # with their wires copied), and nlc_release_ruled_nets returns them.
-  write_db $eco_dir/5_2_eco_route.odb
 
   # Antennas
   set round 0
