@@ -250,6 +250,7 @@ proc nlc_repeaters { block report cell } {
     }
   }
   set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set master [[ord::get_db] findMaster $cell]
   set added {}
   set removed 0
   foreach net_name [dict keys $nets] {
@@ -290,11 +291,24 @@ proc nlc_repeaters { block report cell } {
       odb::dbInst_destroy $inst
       incr removed
     }
+    # The repeater is made in the database, unplaced cells legalized later with the
+    # rest: insert_buffer legalized the whole block after each insertion (about 30 s a
+    # repeater in full-29's first try).
     set index [llength $added]
-    insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $mid_x $mid_y] \
-      -buffer_name nlc_rep_$index -net_name nlc_rep_net_$index
+    set buffer [odb::dbInst_create $block $master nlc_rep_$index]
+    set new_net [odb::dbNet_create $block nlc_rep_net_$index]
+    foreach pin $loads {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $db_net
+    [$buffer findITerm X] connect $new_net
+    $buffer setLocation [expr { round($mid_x * $dbu) }] [expr { round($mid_y * $dbu) }]
+    $buffer setPlacementStatus PLACED
     lappend added nlc_rep_$index
   }
+  global_connect
   puts "Repeaters: [llength $added] on the nets of [llength [lsort -unique $pins]] pins over their\
     limits, $removed antenna diodes removed"
   return $added
