@@ -152,6 +152,38 @@ full-25         e1c7f33    timing ECO, stopped  not read  not read  not read  26
                            by the session's end                                                nets open after the reroute
                            in its first antenna
                            round
+full-26         afc9eda    timing ECO, stopped  not read  not read  not read  26         n/a   ruled nets held as special
+                           by DRT-0300 after                                                   nets: no markers after round
+                           its reroute                                                         20, then the router lost their
+                                                                                               pins' access points
+drt-0           afc9eda +  one router round on  not read  not read  not read  26         n/a   held copy built from the wire-
+                trial      the held route                                                      path iterator's shapes: 80
+                           (probe)                                                             markers (35 shorts)
+drt-1           a4f45cf    one router round on  not read  not read  not read  26         n/a   FIXED copies, opcode for
+                           the held route                                                      opcode: no marker, held wires
+                           (probe)                                                             still FIXED after the write
+skew-1          a4f45cf    useful skew on       -1.368    not read  +0.054    26         n/a   bounded by the latest clock:
+                           full-19's route, no                                                 11 registers of tile 0; none
+                           reroute                                                             of tile 1 (-0.653 ns
+                                                                                               unbounded, 63 cells)
+rep-1           afc430c    repeaters on         -0.447    not read  +0.056    26         n/a   216 buf_8 on the nets of 1,628
+                           full-19's route, no                                                 pins over their limits, 1,293
+                           reroute                                                             diodes removed: 145 slew pins
+                                                                                               left (estimate)
+full-27         afc9eda +  timing ECO trial,    not read  not read  not read  26         n/a   buffering on estimated
+                buffering  stopped in its                                                      parasitics without delay
+                           reroute                                                             cells: 54 buffers in 11 nets,
+                                                                                               no slew miss seen
+full-28         afc9eda +  timing ECO trial,    not read  not read  not read  26         n/a   skew after sizing: 3 registers
+                skew       stopped                                                             on a timing that read -0.078
+                                                                                               ns
+full-29         afc430c +  timing ECO trial,    not read  not read  not read  26         n/a   211 repeaters, 1,288 diodes
+                repeaters  stopped in its                                                      removed: 31,914 and 20,656
+                           reroute                                                             markers in rounds 0 and 1
+full-30         a4f45cf    timing ECO and fill  -0.292    -0.72     +0.054    26         n/a   ruled nets held as FIXED
+                           (sign-off not read                                                  copies: no markers after round
+                           at this commit)                                                     16, one antenna round to none,
+                                                                                               no open net (ECO's own timing)
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
@@ -161,7 +193,8 @@ Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
 ``views-1.rst``, ``place-8.rst`` (place-8, p8e, full-6, full-7 and
 full-8's placement), ``full-9.rst`` (full-8's routing, layers-1, fa-1,
 full-9 and full-10), ``full-15.rst`` (ant-1, full-15 to full-19) and
-``full-20.rst`` (eco-1, eco-2, full-20 to full-25). The run
+``full-20.rst`` (eco-1, eco-2, full-20 to full-25) and ``full-26.rst``
+(full-26 to full-30, drt-0, drt-1, skew-1, rep-1). The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures

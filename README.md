@@ -29,35 +29,54 @@ antenna rounds to none). Routing, DRC, LVS, clocks, goals, grid, IR, power
 and the function checks pass in full-16 and full-19; setup, slew and
 capacitance, and antennas fail there (full-19: setup -1.287 ns, 2 nets over
 the antenna ratio). full-22 reads setup -0.505 ns at the slow corner and no
-net over the antenna ratio, but its reroute wrote the trunk nets back at the
-default width (their rule was off for the route) and left two of them open
+net over the antenna ratio, but its reroute left two trunk nets open
 (`clk_trunk_root_net` and `clk_trunk_4_7_net`: signoff's routing, LVS,
-parasitics and DRC checks fail on them), so it is not a candidate for
-release. Run `full-25` repeated it with the rules kept, and its reroute
-opened four trunk nets: a router started on the routed database opens the
-trunk nets it routes again, rules or not, so the timing ECO has to leave
-the trunk alone before it can serve. Every miss is
-listed in `signoff/pending`.
+parasitics and DRC checks fail on them), and `full-25` opened four. Every
+miss is listed in `signoff/pending`.
 
-What changed since full-19: the timing ECO (`flow/eco.tcl`) now runs on the
-routed database. A detailed router started in a session of its own rewrites
-the `clk` port net open as it reads it (runs eco-1 and eco-2), so the ECO
-routes `clk` again with the nets it changes; it moves the antenna diodes that
-sit inside a tie cell's padding, and its antenna rounds allow the global
-router's overflow, as its own reroute does. Buffering in the ECO with
-`repair_design` on the extracted parasitics put buf_1 repeaters on long
-nets and took setup to -7.737 ns (full-22, try 3), so the ECO sizes cells and
-swaps pins only; buffering on estimated parasitics is a trial (`full-24`).
+Why the trunk opened, and the fix (`runs/full-26.rst`): the detailed router
+reads a stored wire at the layers' default widths, skipping its rule, so a
+router started on the routed database reads the trunk (twice the minimum
+width) as too narrow, marks spacing faults on it and routes pieces of it
+again; and as it writes its result it destroys every stored wire that is not
+of type FIXED. The timing ECO now holds the ten nets under a non-default
+rule (`clk`, the seven trunk nets, `rclk` and its root net) as FIXED copies
+of their wires, opcode for opcode, for its reroute and puts the routed wires
+back unchanged afterwards, with a check that stops the ECO otherwise. A
+router round on the held database reads no marker (probe drt-1; 43 with the
+nets read as routed wires, eco-1). Holding them as special nets instead (full-26) routed to no
+markers but stopped the router on DRT-0300 as it wrote back.
+
+Run `full-30` took full-19's route through this ECO (a4f45cf): 393 cells
+up-sized, 37 pin swaps, a reroute to no markers after round 16, one antenna
+round from 6 nets over the ratio to none, every held wire back as it was,
+and setup at -0.292 ns (5 endpoints, the partial sums of tiles 1 and 0) by
+the flow's own timing of the ECO's extracted parasitics, in which no net is
+open. Its sign-off run had not ended at this commit. The release run
+(`make signoff` on a clean clone with `build/` empty, started at afc9eda and
+brought to afc430c before its ECO, whose changes since touch only the ECO)
+reproduced full-15's placement, clock tree and detailed route (the same
+markers round by round, none after round 21) and was in its antenna rounds
+at this commit: its figures, its `--release` run and release 1.0 are not
+recorded yet.
 
 The timing miss has one cause: the partial-sum registers of the outer tiles
 sit with the final sum over T2 instead of beside their tile's last adder
 stage, so a 500 um or longer wire loaded with antenna diodes ends six levels
-of full adders. After the ECO, tile 1's last-level buffer (a buf_6, the
-largest of its footprint) still drives 0.48 pF with a slew of 2.0 ns at the
-register. Moving the registers onto their drivers (full-13, full-18) or
-buffering with margins from global routing on (full-21, full-23: setup
-+0.008 ns at global routing) each left a global-route guide in an SRAM corner
-at the middle gap's mouth, where the guide check stopped the flow.
+of full adders. After the ECO, tile 1's last-level buffer (a buf_6) drives
+0.48 pF, and the wire after it takes 1.04 ns and leaves a slew of 2.0 ns at
+the register (1.18 ns of setup time): the wire's own delay, which a larger
+driver does not shorten. Moving the registers onto their drivers (full-13,
+full-18) or buffering with margins from global routing on (full-21,
+full-23: setup +0.008 ns at global routing) each left a global-route guide
+in an SRAM corner at the middle gap's mouth, where the guide check stopped
+the flow. In the ECO, useful skew within the tree's latest clock cannot
+reach tile 1's registers (trial skew-1), and repeaters halfway along the
+nets that miss slew or capacitance on the extracted parasitics took the
+estimate from -1.354 to -0.447 ns and from 1,607 to 145 slew pins on
+full-19's route before sizing (trial rep-1); its first full run (full-29)
+was stopped in its reroute, whose first round read 31,914 markers, for
+time. Both stay options, off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -97,7 +116,8 @@ and those of `full-15`, `full-16` and `full-19` from 16f0efa (the stages up
 to the clock tree are full-11's, whose flow they share; full-16 and full-19
 without the timing ECO). Those of `full-22` are full-19's route through the
 timing ECO of 0f8bea2 (its fill database completed outside the step), whose
-reroute had the ruled nets' rules off; this commit's ECO keeps them.
+reroute had the ruled nets' rules off; those of `full-30` are full-19's
+route through the timing ECO of a4f45cf, which holds the ruled nets.
 The skew and insertion figures are `scripts/clock_targets.tcl` of 0756784
 on full-16's and full-19's final databases and views, which leaves out the
 antenna diodes on the clock tree. This commit's RTL is 5eb1ab8's. Mutant and
@@ -115,11 +135,11 @@ Liberty arcs carry the derates, a global-route check that stops the flow on
 guides inside an SRAM, detailed routing to no markers with signoff's routing
 check passing, DRC and LVS, the clock-tree insertion and skew targets and the clock
 slew on the routed database, and the grid and IR checks on the present grid
-(full-16). Open: setup, slew and capacitance (the partial-sum registers'
-placement), a timing ECO whose reroute keeps every clock net whole (`clk`
-stays whole now; two trunk nets opened in full-22 with the rules off and
-four in full-25 with them on), antennas on such a route, the trunk layers,
-the 46% start, global routing without overflow, and release 1.0. Known
+(full-16), and a timing ECO whose reroute keeps every clock net whole
+(full-30, by its own extraction; its sign-off run had not ended). Open:
+setup, slew and capacitance (the partial-sum registers' placement), the
+trunk layers, the 46% start, global routing without overflow, and release
+1.0. Known
 items:
 
 - Detailed routing converges: full-10, full-12 and full-15 reached no
@@ -140,13 +160,14 @@ items:
   router's first rounds rip up every net in their regions (full-15's repair:
   119 to 21 to 4 nets in two rounds; `runs/full-15.rst`).
 - The timing ECO (flow/eco.tcl, before the filler cells) sizes cells and
-  swaps pins, routes `clk` again with the nets it changes (a router started
-  on the routed database rewrites the clock port net open), and repairs
-  antennas with a reroute after each round. On full-19's route it took setup
-  from -1.287 to -0.505 ns in 95 minutes (full-22). Its buffering with
-  `repair_design` on extracted parasitics failed (-7.737 ns), and any ECO
-  reroute costs 40 to 60 minutes here, since the router's first rounds rip
-  up every net in their regions.
+  swaps pins, holds the ruled nets as FIXED copies of their wires for its
+  reroute, and repairs antennas with a reroute after each round. On
+  full-19's route it took setup from -1.354 to -0.292 ns by its own timing
+  (full-30). Its buffering with `repair_design` on extracted parasitics
+  failed (-7.737 ns), and any ECO reroute costs 40 to 80 minutes here,
+  since the router's first rounds rip up every net in their regions.
+  Repeaters on the nets that miss slew or capacitance and useful skew are
+  options, off (`runs/full-26.rst`).
 - Setup, slew and capacitance miss on the channel-long nets from the outer
   tiles' last adder stages to their partial-sum registers, which the placer
   puts with the final sum over T2. Moving the registers onto their drivers
