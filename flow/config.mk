@@ -174,3 +174,9 @@ export NLC_ECO_SKEW_TARGET ?= 0.5
 # Repeaters in the ECO on the nets over their slew or capacitance limit (flow/eco.tcl)
 export NLC_ECO_REPEATERS ?= 0
 export NLC_ECO_REPEATER_CELL ?= sky130_fd_sc_hd__buf_8
+export NLC_ECO_REPEATER_DISTANCE ?= 0
+# Repeaters only on the slowest wire (at least ..._WIRE ns) of each path under this setup
+# slack (ns) after the sizing, which reads slack before the reroute (full-30: -0.078 ns then, -0.292 ns after)
+export NLC_ECO_SETUP_REPEATERS ?= 0
+export NLC_ECO_SETUP_REPEATER_SLACK ?= 0.3
+export NLC_ECO_SETUP_REPEATER_WIRE ?= 0.2

@@ -226,10 +226,11 @@ proc nlc_release_ruled_nets { block held } {
 # wires the router made longer than the estimate (full-27: 11 nets repaired, for fanout,
 # against 1,655 pins over their limits on the extracted parasitics). So each such net
 # gets one repeater of the given cell, halfway between its driver and the centre of
-# its loads, which drives all the loads; the net's antenna diodes go, since the wire
-# they protected is routed again, and the ECO's antenna rounds judge both new nets.
+# its loads, which drives all the loads; each antenna diode of the net stays with the
+# half of the old wire that it sits on, and the ECO's antenna rounds judge both nets.
 # Nets of the clock, of the held rule and those driven by a port are left alone.
-proc nlc_repeaters { block report cell } {
+# The nets of the pins that a violators report lists
+proc nlc_violator_nets { report } {
   set stream [open $report]
   set pins {}
   foreach line [split [read $stream] "\n"] {
@@ -249,6 +250,48 @@ proc nlc_repeaters { block report cell } {
       dict set nets [get_full_name $net] $net
     }
   }
+  puts "Repeaters: [dict size $nets] nets carry the [llength [lsort -unique $pins]] pins over their limits"
+  return $nets
+}
+
+# On the worst path to each endpoint whose setup slack at the slow corner is below the
+# limit, the net whose wire takes the longest, where that wire takes at least
+# min_wire ns (from its driver's output to the path's next pin)
+proc nlc_setup_nets { limit min_wire } {
+  set nets {}
+  set paths 0
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $limit] {
+    incr paths
+    set worst 0
+    set worst_net ""
+    set last_output ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if { [get_property $pin direction] == "output" } {
+        set last_output [list $pin $arrival]
+      } elseif { $last_output != "" } {
+        set wire [expr { $arrival - [lindex $last_output 1] }]
+        if { $wire > $worst } {
+          set worst $wire
+          set worst_net [get_nets -quiet -of_objects $pin]
+        }
+        set last_output ""
+      }
+    }
+    if { $worst >= $min_wire && $worst_net != "" } {
+      dict set nets [get_full_name $worst_net] $worst_net
+    }
+  }
+  puts "Repeaters: $paths endpoints under $limit ns of setup slack, [dict size $nets] of whose\
+    worst wires take $min_wire ns or more"
+  return $nets
+}
+
+# nets: a dict of net name to net; a net whose driver lies closer than min_distance (um)
+# to the centre of its loads is left alone.
+proc nlc_repeaters { block nets cell min_distance } {
   set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
   set master [[ord::get_db] findMaster $cell]
   set added {}
@@ -285,20 +328,33 @@ proc nlc_repeaters { block report cell } {
     }
     lassign $driver driver_x driver_y
     set dbu [$block getDbUnitsPerMicron]
-    set mid_x [expr { ($driver_x + $x / [llength $loads]) / 2.0 / $dbu }]
-    set mid_y [expr { ($driver_y + $y / [llength $loads]) / 2.0 / $dbu }]
-    foreach inst $diodes {
-      odb::dbInst_destroy $inst
-      incr removed
+    set centre_x [expr { $x / [llength $loads] }]
+    set centre_y [expr { $y / [llength $loads] }]
+    if { abs($centre_x - $driver_x) + abs($centre_y - $driver_y) < $min_distance * $dbu } {
+      continue
     }
+    set mid_x [expr { ($driver_x + $centre_x) / 2.0 / $dbu }]
+    set mid_y [expr { ($driver_y + $centre_y) / 2.0 / $dbu }]
+    # Each antenna diode stays with the half of the old wire that it sits on: those
+    # nearer the loads than the repeater go to the repeater's net.
+    set moved_diodes {}
+    set span [expr { double($centre_x - $driver_x) ** 2 + double($centre_y - $driver_y) ** 2 }]
+    foreach inst $diodes {
+      set box [$inst getBBox]
+      set t [expr { ((([$box xMin] + [$box xMax]) / 2.0 - $driver_x) * ($centre_x - $driver_x) \
+        + (([$box yMin] + [$box yMax]) / 2.0 - $driver_y) * ($centre_y - $driver_y)) / $span }]
+      if { $t > 0.5 } {
+        lappend moved_diodes [$inst findITerm DIODE]
+      }
+    }
+    incr removed [llength $moved_diodes]
     # The repeater is made in the database, unplaced cells legalized later with the
     # rest: insert_buffer legalized the whole block after each insertion (about 30 s a
     # repeater in full-29's first try).
     set index [llength $added]
     set buffer [odb::dbInst_create $block $master nlc_rep_$index]
     set new_net [odb::dbNet_create $block nlc_rep_net_$index]
-    foreach pin $loads {
-      set iterm [sta::sta_to_db_pin $pin]
+    foreach iterm [concat [lmap pin $loads { sta::sta_to_db_pin $pin }] $moved_diodes] {
       $iterm disconnect
       $iterm connect $new_net
     }
@@ -309,8 +365,8 @@ proc nlc_repeaters { block report cell } {
     lappend added nlc_rep_$index
   }
   global_connect
-  puts "Repeaters: [llength $added] on the nets of [llength [lsort -unique $pins]] pins over their\
-    limits, $removed antenna diodes removed"
+  puts "Repeaters: [llength $added] on [dict size $nets] nets, $removed antenna diodes moved to\
+    the repeaters' nets"
   return $added
 }
 
@@ -483,10 +539,17 @@ if { $setup >= 0 && $hold >= 0 && !($buffering && $electrical > 0) } {
   }
   repair_timing_helper -sequence sizeup,swap \
     -setup_margin $::env(NLC_ECO_SETUP_MARGIN) -hold_margin $::env(NLC_ECO_HOLD_MARGIN)
-  # Repeaters on the nets over their slew or capacitance limit (NLC_ECO_REPEATERS = 1)
+  # Repeaters on the nets over their slew or capacitance limit (NLC_ECO_REPEATERS = 1),
+  # or only on the slowest wire of each path left near or below zero setup slack
+  # (NLC_ECO_SETUP_REPEATERS = 1), each net at least NLC_ECO_REPEATER_DISTANCE um long
   if { $::env(NLC_ECO_REPEATERS) } {
     report_check_types -max_slew -max_capacitance -violators > $eco_dir/electrical_sized.rpt
-    nlc_repeaters $block $eco_dir/electrical_sized.rpt $::env(NLC_ECO_REPEATER_CELL)
+    nlc_repeaters $block [nlc_violator_nets $eco_dir/electrical_sized.rpt] \
+      $::env(NLC_ECO_REPEATER_CELL) $::env(NLC_ECO_REPEATER_DISTANCE)
+  } elseif { $::env(NLC_ECO_SETUP_REPEATERS) } {
+    nlc_repeaters $block [nlc_setup_nets $::env(NLC_ECO_SETUP_REPEATER_SLACK) \
+      $::env(NLC_ECO_SETUP_REPEATER_WIRE)] \
+      $::env(NLC_ECO_REPEATER_CELL) $::env(NLC_ECO_REPEATER_DISTANCE)
   }
   # Slew and capacitance by buffering (NLC_ECO_REPAIR_DESIGN = 1, a trial): after the
   # sizing the parasitics of every net are estimated from the placement, as before
