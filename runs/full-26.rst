@@ -137,6 +137,27 @@ full-27 and full-28 (stopped)
   -0.078 ns after the sizing, where full-22 read -0.564 ns after the reroute.
   Stopped for the same reason, and the skew was moved before the sizing.
 
+Repeaters on the slow wires of failing paths (trial rep-2)
+----------------------------------------------------------
+
+The repeaters now keep each antenna diode with the half of the old wire that
+it sits on (the diodes stand by the loads they protect, so on full-19's
+route they went with the repeaters' nets), and a second choice of nets takes,
+on the worst path to each endpoint under a setup slack, the net whose wire
+(from its driver's output to the path's next pin) takes longest, if it takes
+at least a given delay, and if its driver lies far enough from its loads
+(c744880, ``NLC_ECO_SETUP_REPEATERS``). On full-19's route before sizing,
+with 0.3 ns, 0.2 ns and 150 um:
+
+::
+
+    Repeaters: 237 endpoints under 0.3 ns of setup slack, 16 of whose worst wires take 0.2 ns or more
+    Repeaters: 16 on 16 nets, 254 antenna diodes moved to the repeaters' nets
+    after setup -0.554 ns (from -1.354 ns; the new nets timed without wire)
+
+The endpoint's own net (rep-2's first form) missed tile 1's worst register,
+whose long wire lies one stage back, before the last buffer.
+
 full-29: repeaters (stopped)
 ----------------------------
 
@@ -154,6 +175,8 @@ Three times full-30's first round (below): the 211 new nets, the nets that
 lost their diodes and the cells that the repeaters displaced. At that pace
 the reroute and its antenna rounds would not have ended in the session, so
 the run was stopped to leave the cores to the release run and full-30.
+full-31 ran the same again at low priority: the same markers in rounds 0 and
+1, and it was stopped for the targeted repeaters of rep-2.
 
 Which nets the ECO routes again
 -------------------------------
@@ -209,3 +232,36 @@ on the extracted parasitics (tile 1's partial sums ``[97]``, ``[101]``,
 in full-22, whose reroute had moved the trunk. Read for opens from the ECO's
 slow-corner extraction (``eco/slow.spef``, a union of each net's resistor
 pieces): 56,743 nets, none open.
+
+full-30's sign-off
+------------------
+
+``make signoff NUM_CORES=8`` in full-30's source copy (fill, GDS, views, the
+signoff command and the own checks; 2,473 s to the last check, the DRC deck
+the longest):
+
+::
+
+    PASS  routing      5 of 5 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/ss_100C_1v60: -0.22184 ns (at least 0), u_tile_1/u_lane_0/g_direct.digits[19]$_SDFFE_PP0P_/Q
+            to u_tile_1/chain_out[0][97]$_DFF_P_/D; 3 of 12224 endpoints miss, by 0.4511 ns in all
+    OPEN  electrical   6 of 19 items passed
+            fail slew/func/ss_100C_1v60: 1529 pins over; worst u_buffer_2/u_macro/din0[7] 4.698 ns (at most 1)
+            fail capacitance/func/ss_100C_1v60: 43 pins over; worst u_seq/_1196_/Y 538.4 fF (at most 209.7)
+    FAIL  antenna      1 of 2 items passed
+            fail pending/*: nothing fails under the pending row diaspore_nlc:antenna: remove the row
+    SIGNOFF FAIL diaspore_nlc (not signed off): 25 passed; failed: antenna; open: slack, electrical
+    figures: ... power_mw=106.83 setup_slack_ns=-0.22184 hold_slack_ns=0.078934 ...
+
+Every check that the open trunk nets failed in full-22 passes: the trunk is
+whole after the ECO. No net is over the antenna ratio, and the open item for
+antennas is removed, as the check asks. Setup is 0.283 ns better than
+full-22's, since only the resized cells' nets were routed again. The clock
+targets on its views (``scripts/clock_targets.tcl``): insertion 3.094 ns and
+skew 0.405 ns at the slow corner (full-19: 3.092 and 0.423 ns); trunk layers
+and starting utilization fail as before. The figures are in
+``runs/signoff.csv``, which the run renewed.

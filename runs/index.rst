@@ -180,10 +180,17 @@ full-28         afc9eda +  timing ECO trial,    not read  not read  not read  26
 full-29         afc430c +  timing ECO trial,    not read  not read  not read  26         n/a   211 repeaters, 1,288 diodes
                 repeaters  stopped in its                                                      removed: 31,914 and 20,656
                            reroute                                                             markers in rounds 0 and 1
-full-30         a4f45cf    timing ECO and fill  -0.292    -0.72     +0.054    26         n/a   ruled nets held as FIXED
-                           (sign-off not read                                                  copies: no markers after round
-                           at this commit)                                                     16, one antenna round to none,
-                                                                                               no open net (ECO's own timing)
+full-31         afc430c +  timing ECO trial,    not read  not read  not read  26         n/a   full-29 again at low priority:
+                repeaters  stopped in its                                                      the same 31,914 and 20,656
+                           reroute                                                             markers in rounds 0 and 1
+rep-2           c744880    repeaters on failing -0.554    not read  +0.056    26         n/a   16 wires of 0.2 ns or more
+                           paths' slowest                                                      among 237 endpoints under 0.3
+                           wires, no reroute                                                   ns; diodes kept with their
+                                                                                               half
+full-30         a4f45cf    timing ECO, fill,    -0.222    -0.45     +0.079    26         pass  ruled nets held as FIXED
+                           GDS, views, signoff                                                 copies: trunk whole, routing,
+                                                                                               DRC, LVS and parasitics pass,
+                                                                                               no net over the antenna ratio
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
@@ -194,7 +201,7 @@ Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
 full-8's placement), ``full-9.rst`` (full-8's routing, layers-1, fa-1,
 full-9 and full-10), ``full-15.rst`` (ant-1, full-15 to full-19) and
 ``full-20.rst`` (eco-1, eco-2, full-20 to full-25) and ``full-26.rst``
-(full-26 to full-30, drt-0, drt-1, skew-1, rep-1). The run
+(full-26 to full-31, drt-0, drt-1, skew-1, rep-1, rep-2). The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures

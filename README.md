@@ -52,7 +52,11 @@ up-sized, 37 pin swaps, a reroute to no markers after round 16, one antenna
 round from 6 nets over the ratio to none, every held wire back as it was,
 and setup at -0.292 ns (5 endpoints, the partial sums of tiles 1 and 0) by
 the flow's own timing of the ECO's extracted parasitics, in which no net is
-open. Its sign-off run had not ended at this commit. The release run
+open. Its sign-off (`make signoff` in its source copy) reads setup -0.222 ns
+(3 of 12,224 endpoints), hold +0.079 ns, and passes routing, DRC, LVS,
+parasitics and 21 other checks: SIGNOFF FAIL with slack and electrical open
+and antenna failed only on its open item, under which signoff found nothing;
+that item is removed. The release run
 (`make signoff` on a clean clone with `build/` empty, started at afc9eda and
 brought to afc430c before its ECO, whose changes since touch only the ECO)
 reproduced full-15's placement, clock tree and detailed route (the same
@@ -80,15 +84,15 @@ time. Both stay options, off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL. full-19: 20 checks pass, slack, electrical and antenna open. full-22 (after the timing ECO): 21 pass, slack and electrical open; routing, lvs, drc and parasitics fail on two trunk nets that its reroute left open, and antenna passes | full-19, full-22 |
-| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -0.505 ns in func after the timing ECO, 15 of 12,224 endpoints, tile 1's partial-sum registers (signoff); -1.287 ns without it (full-19), -0.212 ns at global routing | full-22 |
-| Hold, ff_n40C_1v95 | slack at least 0 | +0.012 ns after the timing ECO, +0.079 ns without it (signoff) | full-22, full-19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL. full-30 (a4f45cf's timing ECO on full-19's route): 25 checks pass, routing, DRC, LVS and parasitics among them, with every trunk net whole; slack and electrical open; antenna failed only because its open item found nothing under it, and that item is gone. full-19 (no ECO): 20 pass, slack, electrical and antenna open | full-30, full-19 |
+| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -0.222 ns in func after the timing ECO, 3 of 12,224 endpoints, tile 1's partial-sum registers (signoff; full-22: -0.505 ns); -1.287 ns without it (full-19), -0.212 ns at global routing | full-30 |
+| Hold, ff_n40C_1v95 | slack at least 0 | +0.079 ns after the timing ECO, as without it (signoff) | full-30, full-19 |
 | Detailed-route markers | none | none after round 21 (53,084 after round 0), signoff's routing check passes; full-12 likewise after round 19 | full-15, full-16 |
-| Antennas | none | 2 nets over the ratio after three repairs after detailed routing (740 to 3 by the repair at global routing, 119 after detailed routing, then 21, 4 and 2); none after the ECO's two rounds, on a route with two trunk nets open | full-19, full-22 |
-| DRC, LVS | clean | clean (the kit's deck; density not checked; the SRAMs as black boxes in both) | full-16, full-19 |
-| Slew and capacitance | within limits | 1,523 slew and 43 capacitance pins over at the slow corner after the ECO (worst 4.706 ns, 614.5 fF; full-19: 1,607 and 48) | full-22 |
+| Antennas | none | none after the ECO's one antenna round (6 nets to none), signoff's antenna check finds no net over the ratio; full-19 without the ECO: 2 nets after three repairs after detailed routing (740 to 3 by the repair at global routing, 119 after detailed routing, then 21, 4 and 2) | full-30, full-19 |
+| DRC, LVS | clean | clean (the kit's deck; density not checked; the SRAMs as black boxes in both), after the ECO too | full-30, full-16, full-19 |
+| Slew and capacitance | within limits | 1,529 slew and 43 capacitance pins over at the slow corner after the ECO (worst 4.698 ns, 538.4 fF; full-19: 1,607 and 48) | full-30 |
 | Clock slew | 150 ps at the typical corner | 134.52 ps at most (signoff's clocks check) | full-19 |
-| Power | reported | 106.8 mW on the bench workload, 64.8 mW of it the SRAMs' estimate (signoff's power check) | full-19 |
+| Power | reported | 106.8 mW on the bench workload (full-30: 106.83 mW), 64.8 mW of it the SRAMs' estimate (signoff's power check) | full-19, full-30 |
 | Static IR drop | 3% per rail | 0.76% VDD, 0.68% VSS (13.7 and 12.3 mV worst) | full-16 |
 | Cells | about 38,000 planned, corrected to 54,000 | 54,112 after synthesis (84,416 in full-8 before the compressor change) | full-10 |
 | SRAMs | eight 512x32 | 8 (`LANES` = 8) | full-3 |
@@ -98,8 +102,8 @@ time. Both stay options, off.
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants, bench of this commit |
 | Coverage | 90% of lines and branches | 100%, 100% | signoff coverage |
-| Skew within `clk` | 0.7 ns | 0.423 ns at the slow corner on the routed database, registers and SRAM clock pins (11 antenna diodes on the tree not counted; full-16: 0.413 ns) | full-19 |
-| Insertion delay of `clk` | 3.5 ns | 3.092 ns at the slow corner on the routed database (full-16: 3.083 ns) | full-19 |
+| Skew within `clk` | 0.7 ns | 0.405 ns at the slow corner on the routed database after the ECO, registers and SRAM clock pins (11 antenna diodes on the tree not counted; full-19: 0.423 ns) | full-30 |
+| Insertion delay of `clk` | 3.5 ns | 3.094 ns at the slow corner on the routed database after the ECO (full-19: 3.092 ns) | full-30 |
 | Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have wire below met3, 46.8 um in all away from the pins (met2 drops to the inverters' pins, met1 links between abutting tap cells) | full-16 |
 | Global-route overflow | none before detailed routing | 26 in the first route, no guide inside an SRAM (42 in full-10, 112 in full-11 with met2's reserve at 0.3, 28 in full-8 at 46%) | full-12 |
 | Setup at global routing | slack at least 0 | -0.212 ns at one endpoint (tile 1's partial sum), hold +0.053 ns (full-10: -0.980 ns on the threshold registers, fixed in 044ffbd) | full-12 |
@@ -118,7 +122,8 @@ without the timing ECO). Those of `full-22` are full-19's route through the
 timing ECO of 0f8bea2 (its fill database completed outside the step), whose
 reroute had the ruled nets' rules off; those of `full-30` are full-19's
 route through the timing ECO of a4f45cf, which holds the ruled nets.
-The skew and insertion figures are `scripts/clock_targets.tcl` of 0756784
+Those of full-30 are its sign-off run's and `scripts/clock_targets.tcl` of a4f45cf
+on its views. The earlier skew and insertion figures are `scripts/clock_targets.tcl` of 0756784
 on full-16's and full-19's final databases and views, which leaves out the
 antenna diodes on the clock tree. This commit's RTL is 5eb1ab8's. Mutant and
 coverage figures are from `signoff run --only coverage,mutants` on the bench
@@ -135,8 +140,8 @@ Liberty arcs carry the derates, a global-route check that stops the flow on
 guides inside an SRAM, detailed routing to no markers with signoff's routing
 check passing, DRC and LVS, the clock-tree insertion and skew targets and the clock
 slew on the routed database, and the grid and IR checks on the present grid
-(full-16), and a timing ECO whose reroute keeps every clock net whole
-(full-30, by its own extraction; its sign-off run had not ended). Open:
+(full-16), a timing ECO whose reroute keeps every clock net whole, and
+antennas on the routed database (full-30). Open:
 setup, slew and capacitance (the partial-sum registers' placement), the
 trunk layers, the 46% start, global routing without overflow, and release
 1.0. Known
