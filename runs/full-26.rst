@@ -265,3 +265,10 @@ targets on its views (``scripts/clock_targets.tcl``): insertion 3.094 ns and
 skew 0.405 ns at the slow corner (full-19: 3.092 and 0.423 ns); trunk layers
 and starting utilization fail as before. The figures are in
 ``runs/signoff.csv``, which the run renewed.
+
+The project's own checks in the same run: scan shift passes on all 8 chains
+of the final netlist (838 flops on each ``clk`` chain, 90 on ``rclk``), the
+four-state reset simulation passes 111 of 111 checks, and the clock-target
+report fails on trunk layers (8 of 8 trunk nets with wire below met3: 69.5 um
+away from the pins, 33.9 um of pin access) and starting utilization, as
+before; ``make signoff`` therefore exits 2.

@@ -104,11 +104,11 @@ time. Both stay options, off.
 | Coverage | 90% of lines and branches | 100%, 100% | signoff coverage |
 | Skew within `clk` | 0.7 ns | 0.405 ns at the slow corner on the routed database after the ECO, registers and SRAM clock pins (11 antenna diodes on the tree not counted; full-19: 0.423 ns) | full-30 |
 | Insertion delay of `clk` | 3.5 ns | 3.094 ns at the slow corner on the routed database after the ECO (full-19: 3.092 ns) | full-30 |
-| Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have wire below met3, 46.8 um in all away from the pins (met2 drops to the inverters' pins, met1 links between abutting tap cells) | full-16 |
+| Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have wire below met3: 69.5 um in all away from the pins and 33.9 um of pin access after the ECO, which leaves the trunk as routed (full-16: 46.8 um away from the pins; met2 drops to the inverters' pins, met1 links between abutting tap cells) | full-30, full-16 |
 | Global-route overflow | none before detailed routing | 26 in the first route, no guide inside an SRAM (42 in full-10, 112 in full-11 with met2's reserve at 0.3, 28 in full-8 at 46%) | full-12 |
 | Setup at global routing | slack at least 0 | -0.212 ns at one endpoint (tile 1's partial sum), hold +0.053 ns (full-10: -0.980 ns on the threshold registers, fixed in 044ffbd) | full-12 |
-| Scan shift, every chain | passes | 8 of 8 chains of the final netlist (839 to 840 flops on `clk`, 90 on `rclk`) | full-2 |
-| Four-state reset, Icarus | no control output unknown | 111 of 111 checks | full-2 |
+| Scan shift, every chain | passes | 8 of 8 chains of the final netlist after the ECO (838 flops each on `clk`, 90 on `rclk`) | full-30 |
+| Four-state reset, Icarus | no control output unknown | 111 of 111 checks | full-30 |
 
 Figures of `full-2` come from the flow of 154dece, those of `full-3` and
 `grid-1` from 3896a36, which has the same flow, those of `full-4` from
