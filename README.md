@@ -17,22 +17,17 @@ the south edge, the logic in the channel, the gaps and the west band.
 Status
 ------
 
-The design is **not signed off**. The last complete sign-off runs are
-`full-16` and `full-19` (`runs/full-15.rst`) and `full-22`
-(`runs/full-20.rst`): the present netlist (compressors in the kit's
-full-adder cells, 54,112 cells after synthesis) on full-15's route, which
-reached no router markers after round 21. full-16 reads that route before
-the antenna repair after detailed routing and full-19 after its three
-rounds, both with the timing ECO left out; full-22 takes full-19's route
-through the timing ECO (393 cells up-sized, a reroute to no markers, two
-antenna rounds to none). Routing, DRC, LVS, clocks, goals, grid, IR, power
-and the function checks pass in full-16 and full-19; setup, slew and
-capacitance, and antennas fail there (full-19: setup -1.287 ns, 2 nets over
-the antenna ratio). full-22 reads setup -0.505 ns at the slow corner and no
-net over the antenna ratio, but its reroute left two trunk nets open
-(`clk_trunk_root_net` and `clk_trunk_4_7_net`: signoff's routing, LVS,
-parasitics and DRC checks fail on them), and `full-25` opened four. Every
-miss is listed in `signoff/pending`.
+The design is **not signed off**. The last complete sign-off run is
+`full-30` (`runs/full-26.rst`): the present netlist (compressors in the
+kit's full-adder cells, 54,112 cells after synthesis) on full-15's route,
+which reached no router markers after round 21, through the timing ECO of
+a4f45cf. It passes 25 checks, routing, DRC, LVS and parasitics among them,
+and leaves slack (setup -0.222 ns) and electrical (1,529 slew pins at the
+slow corner) open. Before it, `full-16` and `full-19` (`runs/full-15.rst`)
+read that route without the ECO (setup -1.287 ns, 2 nets over the antenna
+ratio in full-19), and `full-22` (`runs/full-20.rst`) through an earlier ECO
+whose reroute left two trunk nets open (`full-25` opened four). Every miss is
+listed in `signoff/pending`.
 
 Why the trunk opened, and the fix (`runs/full-26.rst`): the detailed router
 reads a stored wire at the layers' default widths, skipping its rule, so a
@@ -44,8 +39,9 @@ rule (`clk`, the seven trunk nets, `rclk` and its root net) as FIXED copies
 of their wires, opcode for opcode, for its reroute and puts the routed wires
 back unchanged afterwards, with a check that stops the ECO otherwise. A
 router round on the held database reads no marker (probe drt-1; 43 with the
-nets read as routed wires, eco-1). Holding them as special nets instead (full-26) routed to no
-markers but stopped the router on DRT-0300 as it wrote back.
+nets read as routed wires, eco-1). Holding them as special nets instead
+(full-26) routed to no markers but stopped the router on DRT-0300 as it
+wrote back.
 
 Run `full-30` took full-19's route through this ECO (a4f45cf): 393 cells
 up-sized, 37 pin swaps, a reroute to no markers after round 16, one antenna
@@ -58,7 +54,8 @@ parasitics and 21 other checks: SIGNOFF FAIL with slack and electrical open
 and antenna failed only on its open item, under which signoff found nothing;
 that item is removed. The release run
 (`make signoff` on a clean clone with `build/` empty, started at afc9eda and
-brought to afc430c before its ECO, whose changes since touch only the ECO)
+brought forward to this commit as it ran; its ECO started on c744880's flow,
+which has not changed since, and the changes before it touch only the ECO)
 reproduced full-15's placement, clock tree and detailed route (the same
 markers round by round, none after round 21) and was in its antenna rounds
 at this commit: its figures, its `--release` run and release 1.0 are not
