@@ -1,9 +1,11 @@
 # Timing ECO on the routed database
 # Setup and hold are read with parasitics extracted from the routed wires at both
-# corners. Where either misses, the resizer sizes cells and swaps pins, only resized cells
-# are legalized, the nets on those cells lose their wires and are routed again, and
-# antennas are repaired as after detailed routing. The router works from the nets
-# without wires to a route without markers (NLC_DRT_REPAIR_END_ITER rounds at most).
+# corners. Where either misses, the resizer sizes cells and swaps pins (with useful
+# skew before it and repeaters after it as options), only new, resized and displaced
+# cells are legalized, the nets whose pins changed lose their wires and are routed
+# again while the nets under a non-default rule are held as FIXED wires, and antennas
+# are repaired as after detailed routing. The router works from the nets without wires
+# to a route without markers (NLC_DRT_REPAIR_END_ITER rounds at most).
 set block [ord::get_db_block]
 set eco_dir $::env(RESULTS_DIR)/eco
 file mkdir $eco_dir
