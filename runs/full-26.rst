@@ -272,3 +272,47 @@ four-state reset simulation passes 111 of 111 checks, and the clock-target
 report fails on trunk layers (8 of 8 trunk nets with wire below met3: 69.5 um
 away from the pins, 33.9 um of pin access) and starting utilization, as
 before; ``make signoff`` therefore exits 2.
+
+full-32: repeaters on the slowest wires of failing paths (stopped)
+------------------------------------------------------------------
+
+c744880's ECO with ``NLC_ECO_SETUP_REPEATERS`` = 1 and
+``NLC_ECO_REPEATER_DISTANCE`` = 150 um on full-19's route, 8 router threads
+beside the release run:
+
+::
+
+    [INFO RSZ-0051] Resized 393 instances: 393 up
+    Repeaters: 119 endpoints under 0.3 ns of setup slack, 15 of whose worst wires take 0.2 ns or more
+    Repeaters: 15 on 15 nets, 201 antenna diodes moved to the repeaters' nets
+    markers after rounds 0 to 17: 10,518 5,692 4,596 2,870 2,065 1,194 942 782 660
+        600 475 359 209 141 131 106 102 141
+
+Its first round read about as many markers as full-30's (9,999), but the
+later rounds fell more slowly. It was stopped in round 18, before the end of
+the session, so that the release run's views and sign-off had the cores;
+its timing after the reroute was not read.
+
+The release run so far
+----------------------
+
+``make signoff NUM_CORES=8`` on a clean clone with an empty ``build/``
+(linked to a folder of its own under ``/var/cache``), started at afc9eda
+and brought forward (``git pull``) to each later commit as it ran; the flow
+files it read at each stage are those of the commits named here.
+
+* Synthesis to the clock tree (afc9eda): ``3_place.odb`` and ``4_cts.odb``
+  byte-identical to full-15's (sha1 3a9873191a4b and a99d52f43701); the
+  global route's log equal to full-15's but for the thread count.
+* Detailed routing and its antenna rounds (afc9eda's flow up to the route,
+  which later commits did not change): the same markers as full-15's, round
+  by round, none after round 21; 2 nets over the antenna ratio after three
+  rounds, as in full-15; 4 h 5 min beside the ECO trials.
+* Timing ECO (c744880's ``flow/eco.tcl``, with every option off, the same
+  procedure as full-30's a4f45cf): the same markers as full-30's, round by
+  round, one antenna round from 6 nets to none, every held wire back
+  unchanged, ``5_2_eco slow setup WNS -0.292 ns TNS -0.72 ns, fast hold WNS
+  0.054 ns`` as in full-30; 1 h 56 min.
+* Fill, final report and GDS merge done; views and the sign-off run were
+  still running at this commit, so the release's verdict, its ``--release``
+  run and release 1.0 are not recorded yet.

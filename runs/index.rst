@@ -191,6 +191,10 @@ full-30         a4f45cf    timing ECO, fill,    -0.222    -0.45     +0.079    26
                            GDS, views, signoff                                                 copies: trunk whole, routing,
                                                                                                DRC, LVS and parasitics pass,
                                                                                                no net over the antenna ratio
+full-32         c744880 +  timing ECO trial,    not read  not read  not read  26         n/a   15 repeaters on the slowest
+                setup      stopped in its                                                      wires of 119 paths under 0.3
+                repeaters  reroute                                                             ns: 102 to 141 markers in
+                                                                                               rounds 15 to 17
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
@@ -201,7 +205,7 @@ Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
 full-8's placement), ``full-9.rst`` (full-8's routing, layers-1, fa-1,
 full-9 and full-10), ``full-15.rst`` (ant-1, full-15 to full-19) and
 ``full-20.rst`` (eco-1, eco-2, full-20 to full-25) and ``full-26.rst``
-(full-26 to full-31, drt-0, drt-1, skew-1, rep-1, rep-2). The run
+(full-26 to full-32, drt-0, drt-1, skew-1, rep-1, rep-2). The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures

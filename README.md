@@ -57,9 +57,11 @@ that item is removed. The release run
 brought forward to this commit as it ran; its ECO started on c744880's flow,
 which has not changed since, and the changes before it touch only the ECO)
 reproduced full-15's placement, clock tree and detailed route (the same
-markers round by round, none after round 21) and was in its antenna rounds
-at this commit: its figures, its `--release` run and release 1.0 are not
-recorded yet.
+markers round by round, none after round 21) and full-30's ECO (the same
+markers, setup -0.292 ns by its own timing, every held wire unchanged), and
+had written its GDS; its views and sign-off were running at this commit, so
+its figures, its `--release` run and release 1.0 are not recorded yet
+(`runs/full-26.rst`).
 
 The timing miss has one cause: the partial-sum registers of the outer tiles
 sit with the final sum over T2 instead of beside their tile's last adder
@@ -77,7 +79,9 @@ nets that miss slew or capacitance on the extracted parasitics took the
 estimate from -1.354 to -0.447 ns and from 1,607 to 145 slew pins on
 full-19's route before sizing (trial rep-1); its first full run (full-29)
 was stopped in its reroute, whose first round read 31,914 markers, for
-time. Both stay options, off.
+time, and repeaters on only the slowest wire of each failing path (full-32,
+15 repeaters) were stopped in their reroute's round 18. Both stay options,
+off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
