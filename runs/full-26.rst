@@ -313,6 +313,18 @@ files it read at each stage are those of the commits named here.
   round, one antenna round from 6 nets to none, every held wire back
   unchanged, ``5_2_eco slow setup WNS -0.292 ns TNS -0.72 ns, fast hold WNS
   0.054 ns`` as in full-30; 1 h 56 min.
-* Fill, final report and GDS merge done; views and the sign-off run were
-  still running at this commit, so the release's verdict, its ``--release``
-  run and release 1.0 are not recorded yet.
+* Fill, final report, GDS merge and views, then the signoff command at
+  e8d4817 (27 minutes, the DRC deck 1,639 s of it):
+
+  ::
+
+      PASS  routing, parasitics, lvs, drc, clocks, antenna, power, ir and 18 more
+      fail setup/func/ss_100C_1v60: -0.22184 ns (at least 0), ... to u_tile_1/chain_out[0][97]$_DFF_P_/D;
+          3 of 12224 endpoints miss, by 0.4511 ns in all
+      SIGNOFF OPEN diaspore_nlc (not signed off): 26 passed; open: slack, electrical;
+          not applicable: lock, frozen, rebuilt, levels, faults, record
+      figures: ... power_mw=106.83 setup_slack_ns=-0.22184 hold_slack_ns=0.078934 ...
+
+  The same figures as full-30's sign-off, with the antenna item gone. The
+  project's own checks after it and ``signoff run --release`` were running at
+  this commit; release 1.0 is not declared until they are recorded.

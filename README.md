@@ -59,9 +59,10 @@ which has not changed since, and the changes before it touch only the ECO)
 reproduced full-15's placement, clock tree and detailed route (the same
 markers round by round, none after round 21) and full-30's ECO (the same
 markers, setup -0.292 ns by its own timing, every held wire unchanged), and
-had written its GDS; its views and sign-off were running at this commit, so
-its figures, its `--release` run and release 1.0 are not recorded yet
-(`runs/full-26.rst`).
+its sign-off read SIGNOFF OPEN (not signed off): 26 checks pass, slack
+(setup -0.222 ns) and electrical open, the same figures as full-30. Its own
+checks and the `--release` run were still running at this commit, so release
+1.0 is not declared yet (`runs/full-26.rst`).
 
 The timing miss has one cause: the partial-sum registers of the outer tiles
 sit with the final sum over T2 instead of beside their tile's last adder
