@@ -258,12 +258,10 @@ module diaspore_nlc #(
   logic [8:0] west_tag;
   logic [31:0] west_data;
 
+  // The held write takes no reset, so that a template write already issued
+  // reaches the macros through a clk reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      tmpl_held <= 1'b0;
-    end else begin
-      tmpl_held <= tmpl_write && coef_valid;
-    end
+    tmpl_held <= tmpl_write && coef_valid;
   end
 
   assign west_coef = coef_valid;

@@ -249,13 +249,11 @@ module nlc_regs #(
 
   assign gain_value = gain[gain_index];
 
-  // TEMPLATE writes leave as a registered pulse with the copied bus
+  // TEMPLATE writes leave as a registered pulse with the copied bus. The pulse
+  // takes no reset: access_do is already low under rst, and a write that the
+  // clk side has counted as carried out goes on to the macros through a reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      tmpl_write <= 1'b0;
-    end else begin
-      tmpl_write <= table_write & select_template;
-    end
+    tmpl_write <= table_write & select_template;
   end
 
   assign tmpl_address = copy_address[8:0];

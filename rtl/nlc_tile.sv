@@ -126,29 +126,28 @@ module nlc_tile #(
   logic [31:0] macro_write_data;
   logic [31:0] macro_read_data;
 
+  // A template write on the west bus goes on to the macro through a clk reset,
+  // since the register port has already counted it as carried out; rst clears
+  // the read requests and, outside a write, the address and data.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      macro_select <= 1'b0;
-      macro_write <= 1'b0;
+    macro_select <= tmpl_write | (~rst & (request[0] | request[1]));
+    macro_write <= tmpl_write;
+    if (tmpl_write) begin
+      macro_address <= tmpl_address;
+    end else if (rst) begin
       macro_address <= '0;
-    end else begin
-      macro_select <= tmpl_write | request[0] | request[1];
-      macro_write <= tmpl_write;
-      if (tmpl_write) begin
-        macro_address <= tmpl_address;
-      end else if (request[0]) begin
-        macro_address <= lane_address[0];
-      end else if (request[1]) begin
-        macro_address <= lane_address[1];
-      end
+    end else if (request[0]) begin
+      macro_address <= lane_address[0];
+    end else if (request[1]) begin
+      macro_address <= lane_address[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      macro_write_data <= '0;
-    end else if (tmpl_write) begin
+    if (tmpl_write) begin
       macro_write_data <= tmpl_data;
+    end else if (rst) begin
+      macro_write_data <= '0;
     end
   end
 
