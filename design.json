@@ -31,7 +31,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=lanes", "+test=arith", "+test=framing", "+test=stall",
-                 "+test=registers", "+test=reset_clk", "+test=reset_reg,reset_cross",
+                 "+test=registers", "+test=reset_clk", "+test=reset_reg,reset_cross,reset_template",
                  "+test=reset_min", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=78"]
   },
   "spec": "doc/spec.rst",

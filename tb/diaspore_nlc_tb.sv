@@ -386,6 +386,7 @@ module diaspore_nlc_tb;
   int rx_bin = 0;
   int rx_count = 0;
   int rx_mismatches = 0;
+  int rx_mismatch_bins [$];
   bit head_seen = 1'b0;
   longint head_first_cycle = 0;
   longint previous_first_cycle = 0;
@@ -429,6 +430,7 @@ module diaspore_nlc_tb;
     rx_active = 1'b1;
     rx_bin = 0;
     rx_mismatches = 0;
+    rx_mismatch_bins.delete();
     rx_count++;
     stray_reported = 1'b0;
     latency = int'(head_first_cycle - rx_entry.bin0_cycle);
@@ -481,6 +483,7 @@ module diaspore_nlc_tb;
     expected = expected_word(rx_entry, rx_bin);
     if (rx_entry.job != -2 && out_data !== expected) begin
       rx_mismatches++;
+      rx_mismatch_bins.push_back(rx_bin);
       if (rx_mismatches <= 4)
         $display("  profile %0d job %0d bin %0d: expected %s, got %s", rx_entry.profile, rx_entry.job,
                  rx_bin, iq(expected), iq(out_data));
@@ -804,6 +807,20 @@ module diaspore_nlc_tb;
     previous_ack = reg_ack;
     previous_rdata = reg_rdata;
   end
+
+  // Handshake and reset times
+  realtime request_rise_ns = 0.0;
+  realtime ack_rise_ns = 0.0;
+  realtime clk_reset_fall_ns = 0.0;
+
+  always @(posedge reg_req)
+    request_rise_ns = $realtime;
+
+  always @(posedge reg_ack)
+    ack_rise_ns = $realtime;
+
+  always @(negedge rst_n)
+    clk_reset_fall_ns = $realtime;
 
   // ---------------------------------------------------------------------------
   // Register port
@@ -2101,6 +2118,82 @@ module diaspore_nlc_tb;
     finish_run(2);
   endtask
 
+  // A time against an event
+  function automatic string against(real ns);
+    return ns < 0.0 ? $sformatf("%0.1f ns before", -ns) : $sformatf("%0.1f ns after", ns);
+  endfunction
+
+  // TEMPLATE writes with a clk reset that falls in each clk cycle of the access, three times a
+  // cycle, from before reg_req rises until after reg_ack. ENABLE is 0 on both sides of a clk
+  // reset and the templates have no reset, so every acknowledged write must end in the macros.
+  // Each step writes its own word over the complement of its value, and one profile with a
+  // single target at bin 0 reads every word back (output bins 2w and 2w+1 carry word w).
+  task automatic test_reset_template();
+    localparam int CYCLES = 36;
+    localparam int STEPS = 3 * CYCLES;
+    int words [STEPS];
+    real from_request [STEPS];
+    real from_ack [STEPS];
+    cycle_limit = 60000;
+    start_up();
+    configure(0);
+    set_enable(1'b0);
+    wait_not_busy();
+
+    // complemented words
+    for (int step = 0; step < STEPS; step++) begin
+      words[step] = (step * 149 + 7) % TEMPLATE_WORDS;
+      reg_write(ADDR_TEMPLATE + 16'(words[step]), ~template_mem[words[step]]);
+    end
+
+    // The request rises 60 ns after the fork, at a falling rclk edge. Step 0 lowers rst_n in the
+    // first clk cycle of the fork.
+    for (int step = 0; step < STEPS; step++) begin
+      int word = words[step];
+      logic [31:0] data;
+      bit done;
+      repeat (6) @(posedge rclk);
+      fork
+        begin
+          @(posedge rclk);
+          reg_access(1'b1, ADDR_TEMPLATE + 16'(word), template_mem[word], data, done);
+        end
+        begin
+          wait_cycles(step / 3);
+          clk_reset(clk_offset(2 * (step % 3)), 4);
+        end
+      join
+      from_request[step] = clk_reset_fall_ns - request_rise_ns;
+      from_ack[step] = clk_reset_fall_ns - ack_rise_ns;
+      if (!done)
+        fail($sformatf("the write of TEMPLATE%0d did not complete, rst_n fell %s reg_req rose",
+                       word, against(from_request[step])));
+
+      // carried out in every phase
+      template_shadow[word] = template_mem[word];
+      template_known[word] = 1'b1;
+    end
+    if (from_request[0] >= 0.0)
+      fail("bench setup: the first reset of the sweep falls after reg_req rises");
+    if (from_ack[STEPS - 1] <= 0.0)
+      fail("bench setup: the last reset of the sweep falls before reg_ack rises");
+
+    // read back
+    configure(0);
+    send(P_PROBE, 2'd0);
+    wait_all_out();
+    for (int step = 0; step < STEPS; step++)
+      foreach (rx_mismatch_bins[n])
+        if (rx_mismatch_bins[n] / 2 == words[step]) begin
+          fail($sformatf("TEMPLATE%0d lost an acknowledged write, rst_n fell %s reg_req rose and %s reg_ack rose",
+                         words[step], against(from_request[step]), against(from_ack[step])));
+          break;
+        end
+    $display("run %s: rst_n fell from %s reg_req rose to %s reg_ack rose", test_name,
+             against(from_request[0]), against(from_ack[STEPS - 1]));
+    finish_run(1);
+  endtask
+
   // Resets at their minimum length, from a random state, alone and together
   task automatic random_inputs(int cycles);
     fork
@@ -2286,7 +2379,7 @@ module diaspore_nlc_tb;
   // their turn, because Verilator evaluates every pending wait again at each step. The call stays
   // inside the if, since Verilator splits a long process body between its top-level statements and
   // can then lose the join state of a fork there (a C++ build error).
-  string test_names [11] = '{
+  string test_names [12] = '{
     "workload",
     "lanes",
     "arith",
@@ -2297,7 +2390,8 @@ module diaspore_nlc_tb;
     "reset_reg",
     "reset_cross",
     "reset_min",
-    "random"
+    "random",
+    "reset_template"
   };
   bit list_read = 1'b0;
   int running = -1;
@@ -2411,6 +2505,14 @@ module diaspore_nlc_tb;
     if (listed(10)) begin
       wait (running == 10);
       test_random();
+    end
+  end
+
+  initial begin
+    wait (list_read);
+    if (listed(11)) begin
+      wait (running == 11);
+      test_reset_template();
     end
   end
 

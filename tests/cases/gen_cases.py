@@ -240,6 +240,12 @@ for n in range(6):
     indices = sorted(((n + 6 * k) % 31 for k in range(6)), reverse=True)
     profile("SWEEP%d" % n, gain_sweep(indices, tables), (THRESHOLD_NONE,))
 
+# One target at bin 0 on a zero floor, so that output bins 2w and 2w+1 carry
+# template word w alone
+probe = [(0, 0)] * BINS
+probe[0] = (20000, 0)
+profile("PROBE", probe, (THRESHOLD_MID,))
+
 profile_index = {name: n for n, (name, _, _, _) in enumerate(profiles)}
 bins_of = {name: bins for name, bins, _, _ in profiles}
 
@@ -265,6 +271,7 @@ require(sorted(targets("FLAT_WRAP")) == [0, 701], "FLAT_WRAP gives %s" % targets
 require(targets("CONSTANT", THRESHOLD_NONE) == [], "CONSTANT has targets")
 require(sorted(targets("TAIL")) == [1021, 1023], "TAIL gives %s" % targets("TAIL"))
 require(targets("TAIL", THRESHOLD_HIGH) == [], "TAIL passes the high threshold")
+require(targets("PROBE") == [0], "PROBE gives %s" % targets("PROBE"))
 require(len(targets("NOISE", THRESHOLD_NONE)) == 8, "NOISE has too few candidates")
 swept = set()
 for n in range(6):
