@@ -145,7 +145,7 @@ full-3, so the release run repeats every row.
        10.3 ns, and the budget had counted 0.5 ns for clock-to-output and
        setup, half the Liberty figure.
      - moderate
-     - One iteration per cycle, 36 cycles per target, 1,337 cycles of
+     - One iteration per cycle, 36 cycles per target, 1,331 cycles of
        latency at 8 lanes, and 1.1 ns for clock-to-output and setup
        (specification, "Timing budget").
      - sign-off setup at the slow corner with every derate, bench run

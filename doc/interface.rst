@@ -19,7 +19,7 @@ Port            Dir   Width Clock     Edge  Use
 ``in_ready``    out   1     ``clk``   north bin accepted when both are high
 ``in_data``     in    32    ``clk``   north I in [31:16], Q in [15:0], two's complement
 ``in_last``     in    1     ``clk``   north last bin of a profile
-``in_chan``     in    2     ``clk``   north virtual channel, constant over a profile
+``in_chan``     in    2     ``clk``   north virtual channel, taken with bin 0
 ``out_valid``   out   1     ``clk``   south bin valid
 ``out_ready``   in    1     ``clk``   south bin taken when both are high
 ``out_data``    out   32    ``clk``   south compensated bin, I in [31:16], Q in [15:0]
@@ -54,12 +54,13 @@ depends on ``in_valid`` in the same cycle.
 
 ``in_ready`` is high whenever the block is out of reset and its input stage
 has room. It falls only after the Doppler link has stalled (``out_valid``
-high and ``out_ready`` low), because only then can a buffer write or the
-detector's snapshot copy have to wait. With bins every cycle and ``out_ready``
-held high it never falls. It also falls during ``rst_n`` (see `Resets`_).
+high and ``out_ready`` low) since the block last had no complete profile
+waiting to leave, because only then can a buffer write or the detector's
+snapshot copy have to wait. With bins every cycle and ``out_ready`` held
+high it never falls. It also falls during ``rst_n`` (see `Resets`_).
 
-``in_chan`` is taken with bin 0 only and holds for the whole profile. The
-profile's threshold and CTRL.ENABLE are also taken at bin 0.
+``in_chan`` is taken with bin 0 only, and its value with later bins is
+ignored. The profile's threshold and CTRL.ENABLE are also taken at bin 0.
 
 Framing
 ~~~~~~~
@@ -122,9 +123,13 @@ Address         Name            Access Reset       Content
 0x0200-0x03FF   TEMPLATE0-511   WO     none        template word, written to every template macro; reads 0
 =============== =============== ====== =========== ====================================================
 
-BUSY is high while a profile taken with ENABLE set is in flight, from its bin
-0 on the correlator link until its last bin has left on the Doppler link, or
-until a ``clk`` reset drops it.
+BUSY is set by the ``clk`` edge after the one that transfers bin 0 of a
+profile taken with ENABLE set. It is cleared by the edge after the one that
+ends the last such profile in flight, by transferring its last bin on the
+Doppler link or its early ``in_last``, or by a ``clk`` reset. A single bin
+with ``in_last`` leaves BUSY unchanged. A profile that the correlator leaves
+unfinished keeps BUSY high until more bins finish or drop it, or ``rst_n``
+drops it.
 
 A write of GAIN or TEMPLATE is carried out only while ENABLE is 0 and BUSY is
 0. Otherwise it is dropped, WRITE_DROPPED is set, and the access is
@@ -138,8 +143,13 @@ the layout of section Ghost products. THRESHn is compared with the squared
 magnitude of each bin of a channel-``n`` profile, and a bin passes when its
 magnitude is strictly greater. The sticky bits are set by the framing events
 above and by a dropped write, and only a write of 1 or a ``clk`` reset clears
-them. The template macros have no reset, so the templates must be written
-after power-up before ENABLE is set, and they survive every later reset.
+them. A framing bit is set by the ``clk`` edge after the one at which the
+event's bin leaves the two-entry skid buffer of the input stage. Unless the
+Doppler link has stalled since the block last had no complete profile waiting
+to leave, the bin leaves at the edge after its transfer. A stall can hold it
+there for thousands of cycles, until a few cycles after the stall ends. The
+template macros have no reset, so the templates must be written after
+power-up before ENABLE is set, and they survive every later reset.
 
 A typical load runs as follows:
 
@@ -169,11 +179,15 @@ effect.
 The number of cycles an access takes depends on the phase between the two
 clocks, so a requester must wait for ``reg_ack`` and never count cycles.
 ``reg_ack`` rises about four ``rclk`` cycles after the edge that samples
-``reg_req``, and never more than eight outside a reset. It falls within eight
+``reg_req``, and never more than eight while both clocks run outside a reset.
+An access held by a reset gets ``reg_ack`` within eight ``rclk`` cycles after
+the reset's E4 on release (see `Resets`_), and one held by a stopped clock
+within eight after both clocks run again. ``reg_ack`` falls within eight
 ``rclk`` cycles after ``reg_req`` falls. The port samples ``reg_req`` again
 only when the crossing from the previous access has returned to idle, so a
-request raised right after ``reg_ack`` falls may wait a few cycles before it
-is taken.
+request raised right after ``reg_ack`` falls may wait up to three ``rclk``
+cycles before it is taken, at the third ``rclk`` edge after the one that
+lowers ``reg_ack``.
 
 Requests that meet
 ------------------
@@ -212,9 +226,11 @@ or resource.
      - They finish compensated. BUSY falls when the last of them has left.
    * - Write of 1 to a sticky STATUS bit and the event that sets it
      - In the same ``clk`` cycle the bit stays set. An event whose bin is
-       transferred after ``reg_ack`` rises always leaves the bit set. Closer
-       than that, either order is allowed, and the bit is never lost if the
-       event comes last.
+       transferred after ``reg_ack`` rises always leaves the bit set. One
+       whose bin is transferred before ``reg_req`` rises is cleared, unless
+       the Doppler link has stalled since the block last had no complete
+       profile waiting to leave. Otherwise either order is allowed, and the
+       bit is never lost if the event comes last.
    * - Sticky STATUS event and ``rst_n``
      - The reset wins and the bit is clear.
    * - Buffer write and buffer read on one macro
@@ -233,10 +249,9 @@ Resets
 ------
 
 Both resets may be asserted and released at any time and in any order, and
-may overlap. Both clocks must run while a reset is asserted, because every
-register takes its reset at a clock edge. Each reset must last at least four
-cycles of its own clock (53.3 ns for ``rst_n``, 160 ns for ``rrst_n``).
-A shorter pulse may be missed.
+may overlap. Each reset must last at least four cycles of its own clock
+(53.3 ns for ``rst_n``, 160 ns for ``rrst_n``). A shorter pulse may be
+missed.
 
 Counting E1 as the first rising edge of the reset's own clock after the
 reset input changes, the port handshake (``in_ready`` and ``out_valid``, or
@@ -244,6 +259,12 @@ reset input changes, the port handshake (``in_ready`` and ``out_valid``, or
 release, the domain leaves reset after E3, ``in_ready`` is high after E3 and
 the first bin can be taken at E4. Each of these moves one edge later when the
 reset input changes inside the synchronizer's setup and hold window.
+
+Both clocks must run while a reset is asserted and until its E4 on release,
+because every register takes its reset at a clock edge. A ``clk`` that stops
+just before E4 can also make the register port acknowledge the next access
+without carrying it out. At any other time either clock may stop, and an
+access in flight completes once both run again.
 
 Up to E3 the register port runs as usual, so ``reg_ack`` can still rise at E1
 or E2 for an access that has already been carried out, even after the

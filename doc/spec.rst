@@ -156,7 +156,13 @@ Port timing
 
 Port delays count from the mean arrival of the port's clock at the block's
 registers, so the clock insertion delay is not charged to the ports. Every
-input goes straight to a register and every output leaves from one.
+output leaves from a register. ``in_valid``, ``in_last`` and ``in_chan``
+pass through the input stage's accept and framing logic, ``out_ready``
+through the output FIFO's take logic and ``reg_req`` through the register
+port's request logic before their registers, within the inside budget below.
+``in_data``, ``reg_we``, ``reg_addr``, ``reg_wdata`` and ``scan_in`` go
+straight to registers, and ``test_mode`` and ``scan_en`` are constant in each
+mode.
 
 ================ ============== =========== =========== =====================
 Interface        Ports          Period      Outside     Inside, less 0.4 ns
@@ -374,12 +380,13 @@ the detector is ready. ``in_chan``, CTRL.ENABLE and the channel's threshold
 are sampled when bin 0 is accepted on the link (``in_valid`` and ``in_ready``
 high), so a register write that lands while bin 0 waits in the skid buffer
 does not reach that profile. A framing counter on the link side follows the
-same handshake. BUSY counts a profile from the cycle after that point. The
-sequencer registers the begin, drop and finish events before it counts them,
-so that the late arrival of the link inputs stays off the count. No GAIN or
-TEMPLATE write can fall into the extra cycle, since it would have to follow
-the CTRL write that clears ENABLE by one cycle, and the register port's
-handshake puts accesses many cycles apart.
+same handshake. The sequencer registers the begin, drop and finish events
+at the edge of the transfer and counts them at the next, so that the late
+arrival of the link inputs stays off the count. BUSY therefore changes one
+edge after the transfer that causes it. No GAIN or TEMPLATE write can fall
+between a bin 0 and the rise of BUSY, since it would have to follow the CTRL
+write that clears ENABLE by one cycle, and the register port's handshake puts
+accesses many cycles apart.
 
 Each profile that completes moves the write pointer to the other half. A
 dropped profile leaves it on the same half, which is written again.
@@ -418,7 +425,9 @@ with the same address and data. A
 template write is taken only while ENABLE and BUSY are clear, but the CORDIC
 also works on the snapshot of a disabled profile, so a template write during
 a disabled profile can meet a coefficient. No write may be lost or changed
-then.
+then. Once the register file has carried a template write out, it goes on to
+the macros through a ``clk`` reset, since the port acknowledges it and
+software does not write the templates again after a reset.
 
 Lanes and template reads
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,16 +528,16 @@ pins.
 Latency
 -------
 
-============================== ===============================================
-Step                           Cycles after the first bin enters
-============================== ===============================================
-Last bin enters                1,023
-Detector list final            at most 8 more
-CORDIC, 36 per entry           288 at 8 lanes, 216 at 6
-First template reads           2 more
-Read issue to ``out_valid``    at most 16 more
-Total (limit 1,400)            at most 1,337 at 8 lanes, 1,265 at 6
-============================== ===============================================
+================================= ===============================================
+Step                              Cycles after the first bin enters
+================================= ===============================================
+Last bin enters                   1,023
+Detector tail                     8 more
+CORDIC, 36 per entry              288 at 8 lanes, 216 at 6
+First template reads              2 more
+First read step to first bin out  10 more
+Total (limit 1,400)               1,331 at 8 lanes, 1,259 at 6
+================================= ===============================================
 
 The latency is the same for every profile, since the output start does not
 follow the CORDIC's finish.
@@ -538,12 +547,14 @@ the test of bins 1,023 and 0 against each other, their insertion and the
 snapshot copy. Each CORDIC entry takes 16 vectoring and 16 rotation
 iterations, and up to 4 more cycles load the entry, read the gain table and
 deliver the coefficient. The first template reads take one slot for each
-lane of a tile. ``START_DELAY`` is the sum of these three, at most 298 cycles
-at 8 lanes and 226 at 6. The 16 cycles from read issue to ``out_valid`` hold
-the address register, the macro read and its capture, the complex product,
-the tile stages, the final compressor, the adder, the saturation, the FIFO and
-the output register. That leaves 63 cycles of margin to the limit at 8 lanes
-and 135 at 6.
+lane of a tile. ``START_DELAY`` is the sum of these three, 298 cycles at 8
+lanes and 226 at 6. With ``out_ready`` high the first bin leaves 308 and 236
+cycles after the last bin entered, 1,331 and 1,259 after the first. The 10
+cycles from the first read step to the first bin leaving hold the address
+register, the macro read and its capture, the complex product, the tile
+stages, the final compressor, the adder, the saturation, the FIFO and the
+output register. That leaves 69 cycles of margin to the limit at 8 lanes and
+141 at 6.
 
 Back-to-back profiles leave 1,024 cycles apart, because the detector, the
 CORDIC and the lanes each hold one profile while the next one is worked on,
@@ -570,7 +581,8 @@ are kept. ``in_ready`` and ``out_valid`` fall one edge before the rest of the
 domain and stay low until the synchronized reset has ended. The register
 file (control, thresholds and gain table) returns to its reset values. A
 register access that reaches the ``clk`` domain during its reset waits and
-completes after it.
+completes after it, with ``reg_ack`` as the Diaspore-NLC interface gives in
+section Register port.
 
 ``rrst_n`` alone returns the register port to idle with ``reg_ack`` low and
 leaves the ``clk``-domain registers as they are. The port takes no new
@@ -927,14 +939,17 @@ reset_clk       ``rst_n`` alone at several offsets in mid-traffic and during tem
 reset_reg       ``rrst_n`` alone in mid-traffic and in each ``rclk`` cycle of an access
 reset_cross     ``rst_n`` in each ``clk`` cycle of a read and of a write, ``rrst_n`` in each
                 ``rclk`` cycle, and both together
+reset_template  ``rst_n`` in each ``clk`` cycle of a TEMPLATE write, three times a cycle,
+                each word read back through the output of one probe profile
 reset_min       both resets at their minimum length from a random start state, alone,
                 together and overlapping, and in test mode
 random (three)  random channels, gaps, stalls, ENABLE changes and framing errors, at seeds
                 1, 2 and 78
 =============== ===========================================================================
 
-The tests ``reset_reg`` and ``reset_cross`` share one simulation, each from a power-on
-reset of its own, so that the bench stays at twelve simulations. Every wait in the bench
+The tests ``reset_reg``, ``reset_cross`` and ``reset_template`` share one
+simulation, each from a power-on reset of its own, so that the bench stays at
+twelve simulations. Every wait in the bench
 gives up with a failure that names what it waited for, after 10,000 cycles without a
 moving bin on the links or 8,000 ``rclk`` cycles on the register port.
 
