@@ -16,7 +16,7 @@ eight 512x32 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``).
 
 The RTL was frozen at the state of commit 6fffa67 (``rtl/``, 14 files), and an
 RTL change needs a reason from a report, a review or a failing test, and the
-run record that gives it. Eight changes have been made since. In 977b0e3 the
+run record that gives it. Nine changes have been made since. In 977b0e3 the
 sequencer registers the link events before it counts BUSY, since a placement
 missed setup by 0.60 ns from ``in_valid`` into ``u_seq/busy`` (run
 ``grid-1b``), and each SRAM's unused port-1 clock is held low instead of
@@ -39,11 +39,14 @@ between those gates were the largest share of the channel's east-west demand
 zero when the lane is not active, in place of the AND of the active flag in
 every Booth row, and takes the reset off the partial-sum registers, which are
 data under the steps' valid flags: both lay on the stage's critical path
-(run ``fa-1``). Last, the input stage's profile threshold follows the
+(run ``fa-1``). Then the input stage's profile threshold follows the
 sampled threshold while the bin count stands at zero, instead of loading
 when bin 0 is accepted: it is read only after bin 0, and the accept
 condition reached its 32 registers beside the register file 0.98 ns late
-(run ``full-10``).
+(run ``full-10``). In 8cb4916 a template write that the register file has
+carried out goes on to the macros through a ``clk`` reset, since a reset in
+the few cycles before the macro's write edge dropped a write whose
+acknowledge still rose (bench run ``reset_template``).
 
 Operation
 ---------
