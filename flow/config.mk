@@ -132,6 +132,11 @@ export POST_GLOBAL_ROUTE_TCL = $(NLC_FLOW)/global_route_report.tcl
 # 112 overflow and two guides inside SRAMs to 26 and none (run full-12).
 export NLC_ROUTE_LAYER_ADJUSTMENT ?= met1 0.25 met2 0.2 met3 0.1 met4 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
+# Repair margins for this step only (flow/route_start.tcl). The antenna diodes come after
+# its repair_design and the detailed router's detours after its estimate, so nets are
+# buffered to a slew and load margin here; empty leaves the stock repair (runs full-23).
+export NLC_GRT_SLEW_MARGIN ?=
+export NLC_GRT_CAP_MARGIN ?=
 
 # Antenna repair at global routing is the project's own step (flow/antenna_grt.tcl,
 # in POST_GLOBAL_ROUTE_TCL), which releases the held clock nets and repairs to a margin;

@@ -53,3 +53,11 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 foreach { layer adjustment } $::env(NLC_ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Repair margins of this step
+foreach { variable setting } [list SLEW_MARGIN $::env(NLC_GRT_SLEW_MARGIN) CAP_MARGIN $::env(NLC_GRT_CAP_MARGIN)] {
+  if { $setting != "" } {
+    set ::env($variable) $setting
+    puts "Repair margin at global routing: $variable $setting"
+  }
+}
