@@ -157,6 +157,58 @@ proc nlc_wire_opcodes { wire } {
   return $opcodes
 }
 
+# Keep-outs at a held wire's true width
+# The router reads the held copy at the default width, so a net that it routes again
+# kept the default spacing from that narrow wire and came 0.15 um from the real edge
+# of the 0.6 um trunk (full-33: four met3 faults beside clk_trunk_root_net). Each
+# segment whose rule is wider than the layer's default is therefore covered by an
+# obstruction of the rule's width for the reroute, against which the router keeps
+# the layer's spacing; obstruction and held wire are both fixed, and the router
+# judges no fault between two fixed shapes.
+proc nlc_rule_keepouts { block net opcodes } {
+  set keepouts {}
+  set net_rule [$net getNonDefaultRule]
+  set layer NULL
+  set rule NULL
+  set last {}
+  foreach opcode $opcodes {
+    set values [lassign $opcode kind]
+    switch $kind {
+      path {
+        set layer [lindex $values 0]
+        set rule NULL
+        set last {}
+      }
+      rule { set rule [lindex $values 0] }
+      point -
+      point_ext {
+        lassign $values x y
+        if { $last != {} && $rule != "NULL" } {
+          set layer_rule [$net_rule getLayerRule $layer]
+          if { $layer_rule != "NULL" && [$layer_rule getWidth] > [$layer getWidth] } {
+            set half [expr { [$layer_rule getWidth] / 2 }]
+            lassign $last x0 y0
+            lappend keepouts [odb::dbObstruction_create $block $layer \
+              [expr { min($x0, $x) - $half }] [expr { min($y0, $y) - $half }] \
+              [expr { max($x0, $x) + $half }] [expr { max($y0, $y) + $half }]]
+          }
+        }
+        set last [list $x $y]
+      }
+      tech_via -
+      via {
+        set via [lindex $values 0]
+        if { [[$via getTopLayer] getName] == [$layer getName] } {
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$via getTopLayer]
+        }
+      }
+    }
+  }
+  return $keepouts
+}
+
 proc nlc_hold_ruled_nets { block changed } {
   set held {}
   foreach net [$block getNets] {
@@ -200,15 +252,21 @@ proc nlc_hold_ruled_nets { block changed } {
     if { [nlc_wire_opcodes $fixed] != $expected } {
       error "the fixed copy of [$net getName]'s wire differs from the wire"
     }
-    lappend held [list [$net getName] $shapes $wire]
+    set keepouts [nlc_rule_keepouts $block $net $opcodes]
+    lappend held [list [$net getName] $shapes $wire $keepouts]
   }
+  set count [llength [concat {*}[lmap entry $held { lindex $entry 3 }]]]
+  puts "Timing ECO: $count keep-outs at the rules' widths over the held wires"
   return $held
 }
 
 # The held nets get their routed wires back; each must be as it was when held.
 proc nlc_release_ruled_nets { block held } {
   foreach entry $held {
-    lassign $entry name shapes wire
+    lassign $entry name shapes wire keepouts
+    foreach keepout $keepouts {
+      odb::dbObstruction_destroy $keepout
+    }
     set net [$block findNet $name]
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
