@@ -195,6 +195,18 @@ full-32         c744880 +  timing ECO trial,    not read  not read  not read  26
                 setup      stopped in its                                                      wires of 119 paths under 0.3
                 repeaters  reroute                                                             ns: 102 to 141 markers in
                                                                                                rounds 15 to 17
+full-33         8cb4916    GDS, views, signoff  -0.292    -0.57     +0.078    50         fail  new RTL (template writes
+                           (clean clone, make                                                  through a reset): routing and
+                           signoff)                                                            DRC fail on 2 met3 spacing
+                                                                                               faults of the ECO, clocks on
+                                                                                               port skew (tap 2 a clkinv_2)
+grt-m1          2640f19 +  global routing       -0.389    -2.14     +0.050    50         n/a   slew margin 50, cap margin 20
+                margins    (trial)                                                             at global routing: +0.015 ns
+                                                                                               before the antenna repair, 3
+                                                                                               guides in SRAM corners after
+cts-2           2640f19 +  global routing,      +0.079    0.00      +0.051    not read   n/a   no clkinv_2 in the clock
+                balance    stopped by the guide                                                balance: 1 guide in
+                cells      check (trial)                                                       u_buffer_2's corner tile
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
@@ -205,7 +217,8 @@ Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
 full-8's placement), ``full-9.rst`` (full-8's routing, layers-1, fa-1,
 full-9 and full-10), ``full-15.rst`` (ant-1, full-15 to full-19) and
 ``full-20.rst`` (eco-1, eco-2, full-20 to full-25) and ``full-26.rst``
-(full-26 to full-32, drt-0, drt-1, skew-1, rep-1, rep-2). The run
+(full-26 to full-32, drt-0, drt-1, skew-1, rep-1, rep-2) and ``full-33.rst``
+(full-33, grt-m1, cts-2). The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures
