@@ -1,5 +1,5 @@
-Run full-33: the template-write change laid out, and trial grt-m1
-==================================================================
+Runs full-33 to full-35: the template-write change laid out
+===========================================================
 
 8cb4916 changes the RTL: a TEMPLATE write that the register file has carried
 out goes on to the template macros through a ``clk`` reset. Before it, the
@@ -186,3 +186,59 @@ the checkout, on full-33's database and views:
 Every failing item has its row and every row has a failing item under it,
 so any other miss under these checks now reads SIGNOFF FAIL. This run
 renewed ``runs/signoff.csv``.
+
+full-35: the ECO with keep-outs over the held wires
+---------------------------------------------------
+
+full-35 runs the fill step of 9b928c9 (``make orfs-do-5_3_fillcell``,
+``NUM_CORES`` 8, the router at its pinned 14 threads) on full-33's detailed
+route in a source copy, then ``make finish views``. The sizing is full-33's
+(408 cells up-sized, 61 pin swaps, 11 hold buffers); the reroute has 124
+keep-outs over the ten held wires:
+
+::
+
+    Timing ECO: 124 keep-outs at the rules' widths over the held wires
+    markers after rounds 0 to 16: 8,668 4,575 3,693 2,122 1,143 675 468 328 288 275 103 23 2 1 1 1 0
+    antenna round: 2 nets, 41 diodes, reroute 770 222 168 59 43 43 3 2 2 0
+    Timing ECO: 10 held nets released, each with its wire as before
+    5_2_eco slow setup WNS -0.304 ns TNS -0.87 ns, fast hold WNS 0.047 ns
+
+The keep-outs leave no marker of their own: the router judges no fault
+between them and the held wires, and the reroute ends as full-33's did,
+three rounds later. The step took 2,560 s. ``signoff run
+signoff/diaspore_nlc.toml --record`` in the checkout on its database and
+views:
+
+::
+
+    PASS  routing      5 of 5 items passed
+    PASS  drc          3 of 3 items passed, 1021 s
+    OPEN  electrical   6 of 19 items passed
+            fail slew/func/ss_100C_1v60: 817 pins over; worst ANTENNA_2834/DIODE 2.996 ns (at most 1)
+            (capacitance 22, typical 157 and 14, fast 42 and 8, the same in shift; port_buffers as full-33)
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/ss_100C_1v60: -0.237 ns (at least 0), u_tile_1/u_lane_1/g_delay.digits_delayed[13]$_SDFF_PP0_/Q
+            to u_tile_1/chain_out[0][9]$_DFF_P_/D; 5 of 12221 endpoints miss, by 0.4134 ns in all
+    OPEN  clocks       15 of 16 items passed
+            fail port_skew/func/ss_100C_1v60/clk: 0.61727 ns (at most 0.5), u_detect/entry_position[20]$_DFFE_PP_/CLK at 3.404, mean 2.786
+    SIGNOFF OPEN diaspore_nlc (not signed off): 26 passed; open: slack, clocks, electrical
+    figures: ... power_mw=106.33 setup_slack_ns=-0.237 hold_slack_ns=0.076174 ...
+    scan shift: 8 of 8 chains; reset_x: 111 of 111 checks
+    clock targets: insertion 3.787 ns, skew 0.973 ns, trunk 173.6 um below met3 away from the pins, 36.08%
+
+The spacing faults are gone and routing and DRC pass. The open items for
+them were taken out before this run, which renewed ``runs/signoff.csv``.
+full-35 is the handed-off database.
+
+full-34: repeaters on every net over a limit (trial)
+----------------------------------------------------
+
+Beside full-35, at low priority, full-33's route through the ECO of 2640f19
+with ``NLC_ECO_REPEATERS`` = 1: after the same sizing, 157 buf_8 repeaters on
+158 nets that carry the 839 pins over their limits (865 antenna diodes moved
+to the repeaters' nets), 168 cells added and 148 nets routed again. Its
+reroute read 20,251 12,232 10,780 8,719 7,304 6,099 4,789 4,032 3,762
+markers in rounds 0 to 8 and was stopped for time. Like
+full-29 and full-31, it disturbs far more of the channel than the sizing
+ECO, whose reroute had 8,512 markers after round 0.

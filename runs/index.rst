@@ -207,6 +207,13 @@ grt-m1          2640f19 +  global routing       -0.389    -2.14     +0.050    50
 cts-2           2640f19 +  global routing,      +0.079    0.00      +0.051    not read   n/a   no clkinv_2 in the clock
                 balance    stopped by the guide                                                balance: 1 guide in
                 cells      check (trial)                                                       u_buffer_2's corner tile
+full-35         9b928c9    timing ECO, fill,    -0.237    -0.41     +0.076    50         pass  full-33's route, ECO reroute
+                           GDS, views, signoff                                                 with keep-outs over the held
+                                                                                               wires: routing and DRC pass;
+                                                                                               slack, clocks, electrical open
+full-34         2640f19 +  timing ECO trial,    not read  not read  not read  50         n/a   157 repeaters on 158 nets:
+                repeaters  stopped in its                                                      20,251 to 3,762 markers in
+                           reroute                                                             rounds 0 to 8
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
@@ -218,7 +225,7 @@ full-8's placement), ``full-9.rst`` (full-8's routing, layers-1, fa-1,
 full-9 and full-10), ``full-15.rst`` (ant-1, full-15 to full-19) and
 ``full-20.rst`` (eco-1, eco-2, full-20 to full-25) and ``full-26.rst``
 (full-26 to full-32, drt-0, drt-1, skew-1, rep-1, rep-2) and ``full-33.rst``
-(full-33, grt-m1, cts-2). The run
+(full-33 to full-35, grt-m1, cts-2). The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures

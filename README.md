@@ -10,42 +10,41 @@ goes to the Doppler processor. It is one flat block in sky130hd with eight
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the final database of run `full-33` (drawn by `make
+The picture is the final database of run `full-35` (drawn by `make
 picture-routed`): buffer macros along the north edge, template macros along
 the south edge, the logic in the channel, the gaps and the west band.
 
 Status
 ------
 
-The design is **not signed off**. The handed-off database is run `full-33`
-(`runs/full-33.rst`): `make signoff` on a clean clone of 8cb4916 with
-`build/` empty, the first layout of the present RTL, in which a TEMPLATE
-write that the register file has carried out reaches the template macros
-through a `clk` reset. Its sign-off with this commit's open items reads
-SIGNOFF OPEN: 24 checks pass (lock, LVS, antennas, parasitics, power, IR,
-grid, goals and the function checks among them), and routing, DRC, slack,
-clocks and electrical are open, each on the items that `signoff/pending`
-names. Routing and DRC miss on two met3 spacing faults beside the clock
-trunk's root net, where the timing ECO routed a net again against the held
-trunk wire read at half its width. Clocks misses on the port-register skew
-of `clk` at the slow corner (0.617 ns against 0.5 ns), slack on setup
-(-0.292 ns), and electrical on slew, capacitance and three scan-out ports
-without a buffer. The scan-shift and four-state reset checks pass, and the
-clock targets, trunk layers and starting utilization fail.
+The design is **not signed off**. The handed-off database is run `full-35`
+(`runs/full-33.rst`): the detailed route of run `full-33` (`make signoff` on
+a clean clone of 8cb4916 with `build/` empty, the first layout of the
+present RTL, in which a TEMPLATE write that the register file has carried
+out reaches the template macros through a `clk` reset) taken through the
+timing ECO of 9b928c9, then to GDS and the views. Its sign-off reads SIGNOFF
+OPEN: 26 checks pass (lock, routing, DRC, LVS, antennas, parasitics, power,
+IR, grid, goals and the function checks among them), and slack, clocks and
+electrical are open, each on the items that `signoff/pending` names. Slack
+misses on setup (-0.237 ns at five of tile 1's partial-sum registers),
+clocks on the port-register skew of `clk` at the slow corner (0.617 ns
+against 0.5 ns), and electrical on slew, capacitance and three scan-out
+ports without a buffer. The scan-shift and four-state reset checks pass,
+and the clock targets, trunk layers and starting utilization fail.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing, DRC, slack, clocks and electrical open on their listed items | full-33 |
-| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -0.292 ns in func after the timing ECO, 6 of 12,221 endpoints, partial-sum registers of tiles 1 and 0 (-2.224 ns on the route before it, -0.231 ns at global routing) | full-33 |
-| Hold, ff_n40C_1v95 | slack at least 0 | +0.078 ns | full-33 |
-| Detailed-route markers | none | none after round 16 of the route, after each antenna round and after the ECO's reroute (round 13); signoff's routing check finds 4 met3 spacing faults beside `clk_trunk_root_net` that the router's own check does not see | full-33 |
-| Antennas | none | none after two rounds (86 and 9 nets), none after the ECO | full-33 |
-| DRC, LVS | clean | LVS clean; DRC 2 faults of m3.2 (the routing faults above), density not checked, the SRAMs as black boxes in both | full-33 |
-| Slew and capacitance | within limits | slow corner 822 slew and 22 capacitance pins over (worst 2.996 ns, 530.7 fF), typical 157 and 14, fast 42 and 8, the same in shift; scan_out[2], [3] and [7] have no port buffer | full-33 |
-| Clock slew | 150 ps at the typical corner | 140.29 ps at most | full-33 |
-| Port-register skew of `clk` | 0.5 ns | 0.617 ns at the slow corner (0.291 typical, 0.166 fast) | full-33 |
-| Power | reported | 106.33 mW on the bench workload (signoff's power check; the SRAMs as their view states) | full-33 |
-| Static IR drop | 3% per rail | 0.87% VDD, 0.73% VSS (15.6 and 13.2 mV worst) | full-33 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack, clocks and electrical open on their listed items | full-35 |
+| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -0.237 ns in func after the timing ECO, 5 of 12,221 endpoints, tile 1's partial-sum registers (-2.224 ns on the route before it, -0.231 ns at global routing) | full-35 |
+| Hold, ff_n40C_1v95 | slack at least 0 | +0.076 ns | full-35 |
+| Detailed-route markers | none | none after round 16 of the route, after each antenna round and after the ECO's reroute (round 16) and its antenna round; signoff's routing check passes | full-33, full-35 |
+| Antennas | none | none after two rounds (86 and 9 nets), and after the ECO's round (2 nets) | full-33, full-35 |
+| DRC, LVS | clean | clean (the kit's deck; density not checked; the SRAMs as black boxes in both) | full-35 |
+| Slew and capacitance | within limits | slow corner 817 slew and 22 capacitance pins over (worst 2.996 ns, 530.4 fF), typical 157 and 14, fast 42 and 8, the same in shift; scan_out[2], [3] and [7] have no port buffer | full-35 |
+| Clock slew | 150 ps at the typical corner | 140.58 ps at most | full-35 |
+| Port-register skew of `clk` | 0.5 ns | 0.617 ns at the slow corner (0.291 typical, 0.166 fast) | full-35 |
+| Power | reported | 106.33 mW on the bench workload, 64.84 mW of it the SRAMs' estimate (signoff's power check) | full-35 |
+| Static IR drop | 3% per rail | 0.87% VDD, 0.73% VSS (15.7 and 13.2 mV worst) | full-35 |
 | Cells | about 38,000 planned, corrected to 54,000 | 52,950 after synthesis (signoff's count) | full-33 |
 | SRAMs | eight 512x32 | 8 (`LANES` = 8) | full-33 |
 | Starting utilization | 46% | 36.08% (core 3252.66 x 1079.84 um): not met, the macro rows set the outline | full-33 |
@@ -54,24 +53,26 @@ clock targets, trunk layers and starting utilization fail.
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | 100%, 100% | signoff coverage |
-| Skew within `clk` | 0.7 ns | 0.975 ns at the slow corner on the routed database (0.276 ns fast): not met, tap 2's group arrives late | full-33 |
-| Insertion delay of `clk` | 3.5 ns | 3.786 ns at the slow corner (1.332 ns fast): not met, as the skew | full-33 |
-| Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have wire below met3: 173.6 um away from the pins and 29.9 um of pin access | full-33 |
+| Skew within `clk` | 0.7 ns | 0.973 ns at the slow corner on the routed database (0.275 ns fast): not met, tap 2's group arrives late | full-35 |
+| Insertion delay of `clk` | 3.5 ns | 3.787 ns at the slow corner (1.333 ns fast): not met, as the skew | full-35 |
+| Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have wire below met3: 173.6 um away from the pins and 29.9 um of pin access | full-35 |
 | Global-route overflow | none before detailed routing | 50 in the first route (met2 34, met3 12, met4 4), no guide inside an SRAM | full-33 |
 | Setup at global routing | slack at least 0 | -0.231 ns after the antenna repair, +0.050 ns before it | full-33 |
-| Scan shift, every chain | passes | 8 of 8 chains of the final netlist (838 flops each on `clk`, 90 on `rclk`) | full-33 |
-| Four-state reset, Icarus | no control output unknown | 111 of 111 checks | full-33 |
+| Scan shift, every chain | passes | 8 of 8 chains of the final netlist (838 flops each on `clk`, 90 on `rclk`) | full-35 |
+| Four-state reset, Icarus | no control output unknown | 111 of 111 checks | this commit's RTL |
 
 Figures of `full-33` come from its `make signoff` on a clean clone of
-8cb4916 and from the sign-off of that database with the bench and open
-items of this commit (`runs/signoff.csv`). The later flow changes (2640f19)
-add only options that are off by default.
-Mutant and coverage figures are signoff's on the bench and RTL of this
-commit. The clock figures are `scripts/clock_targets.tcl` on full-33's
-views. Every SRAM timing figure rests on the typical-only SRAM view, so it
-is an estimate. Earlier runs, on the RTL before 8cb4916, are in `runs/`;
-the last of them, `full-30`, read SIGNOFF FAIL with slack and electrical
-open and antenna failed only on its open item.
+8cb4916. Those of `full-35` come from the fill step of 9b928c9 on
+full-33's detailed route, `make finish views` in a source copy, and the
+sign-off of its database with the bench and open items of this commit
+(`runs/signoff.csv`), with `make scan-shift` and `make clock-targets` on it.
+The flow of 9b928c9 and later gives full-35's ECO on full-33's route; a run
+from synthesis at this commit has not been made. Mutant and coverage
+figures are signoff's on the bench and RTL of this commit. Every SRAM timing
+figure rests on the typical-only SRAM view, so it is an estimate. Earlier
+runs, on the RTL before 8cb4916, are in `runs/`; the last of them,
+`full-30`, read SIGNOFF FAIL with slack and electrical open and antenna
+failed only on its open item.
 
 Closed: the trial netlist (specification, model, full RTL, testbench,
 constraints, qualification script, flow through placement, CI), the five
@@ -84,21 +85,24 @@ guides inside an SRAM, a timing ECO whose reroute keeps every ruled clock
 net whole, antennas on the routed database, TEMPLATE writes that a `clk`
 reset no longer drops (8cb4916, bench run `reset_template`), and the
 interface and specification figures for BUSY, the framing bits, the register
-port's waits, stopped clocks and the output start. Open: setup, slew,
-capacitance and the scan-out port buffers, the met3 spacing faults of the
-ECO's reroute beside the held trunk, the clock balance (skew, insertion and
-port-register skew), the trunk layers, the 46% start, global routing without
-overflow, and release 1.0. Known items:
+port's waits, stopped clocks and the output start, and an ECO reroute that
+keeps its spacing from the held trunk (9b928c9, full-35). Open: setup, slew,
+capacitance and the scan-out port buffers, the clock balance (skew,
+insertion and port-register skew), the trunk layers, the 46% start, global
+routing without overflow, and release 1.0. Known items:
 
 - Detailed routing converges: full-33 reached no markers after round 16
   (67 minutes at 14 threads), and each antenna round and the ECO's reroute
-  again reached none.
+  (full-35) again reached none.
 - The timing ECO (flow/eco.tcl, before the filler cells) sizes cells and
   swaps pins and holds the ten ruled nets as FIXED copies of their wires for
   its reroute. The detailed router reads such a wire at the layers' default
-  widths, so a net that it routes again may keep only the default spacing
-  from the 0.6 um trunk (full-33's four faults). Repeaters on the nets that
-  miss slew or capacitance and useful skew are options, off.
+  widths, so each held segment is covered by an obstruction of the rule's
+  width during the reroute; without them a rerouted net kept only the
+  default spacing from the 0.6 um trunk (full-33's four met3 faults).
+  Repeaters on the nets that miss slew or capacitance (full-34: 20,251 to
+  3,762 markers in rounds 0 to 8, stopped) and useful skew are options,
+  off.
 - The clock balance at the tree step weakens early taps down to a clkinv_2.
   After routing, tap 2's clkinv_2 drives its mid buffers through a 0.98 ns
   slew, and its group arrives about 0.5 ns later than the tree's estimate.
