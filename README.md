@@ -120,8 +120,9 @@ routing without overflow, and release 1.0. Known items:
 - The trunk nets keep wire below met3 away from their pins, half of it on
   the root net (`signoff/pending`); where the router put it has not been
   traced.
-- `make ci` passed 7 of 7 in 913 s on a clean clone of 2640f19 with an empty
-  `HOME`, at the lowest priority beside full-33's detailed route.
+- `make ci` passed 7 of 7 in 690 s on a clean clone of 970540c with an empty
+  `HOME`, alone on the machine (flow 577 s, scan shift ending at 690 s), and
+  in 913 s on one of 2640f19 at the lowest priority beside a detailed route.
 - The requirements estimate about 38,000 cells and the locked limits plan
   76,000; the specification corrects the planned size to 54,000
   (`runs/synth-lanes.rst`, `runs/full-9.rst`).
