@@ -103,18 +103,18 @@ smaller cells:
 6           67,820       0.39 mm2          about 30% (north row sets the width)
 =========== ============ ================= ====================================
 
-Neither count lies near 38,000, and both lie about 10% from the 76,000 of
-the locked limits. Six lanes would cut the compensation to six targets and
-leave the strip at about 30% utilization against the 46% target, so 8 lanes
-are kept and the planned size is corrected to 84,000 cells. No logic was
+Neither count lies near 38,000. Six lanes would cut the compensation to six
+targets and leave the strip at about 30% utilization against the 46% target,
+so 8 lanes are kept and the planned size is corrected to 84,000 cells. No logic was
 added or removed to move the count.
 
 With the tiles' compressors in the kit's full-adder cells (the compressor
 change, run ``full-9``) the netlist at 8 lanes has 54,112 cells and 0.39 mm2
 of logic before scan replacement (0.43 mm2 with scan flops), against 84,416
 cells and 0.50 mm2 before it (run ``full-8``). That count still lies far from
-38,000, and the planned size is corrected to 54,000 cells; the locked limits
-keep 76,000 as the base of the size check.
+38,000, and the planned size is corrected to 54,000 cells. The locked limits
+plan 38,000, and signoff's size check accepts at most 1.5 times that, 57,000
+cells without buffers and ties.
 
 The budget below is by unit at 8 lanes, from the first synthesis (the tiles
 also from the compressor change).

@@ -1,7 +1,7 @@
 # Diaspore-NLC limits, from the specification
 kind = "block"
 kit = "sky130hd"
-cells = 76000
+cells = 38000
 
 [timing]
 max_delay_ns = 13.333

@@ -45,7 +45,7 @@ and the clock targets, trunk layers and starting utilization fail.
 | Port-register skew of `clk` | 0.5 ns | 0.617 ns at the slow corner (0.291 typical, 0.166 fast) | full-35 |
 | Power | reported | 106.33 mW on the bench workload, 64.84 mW of it the SRAMs' estimate (signoff's power check) | full-35 |
 | Static IR drop | 3% per rail | 0.87% VDD, 0.73% VSS (15.7 and 13.2 mV worst) | full-35 |
-| Cells | about 38,000 planned, corrected to 54,000 | 52,950 after synthesis (signoff's count) | full-33 |
+| Cells | about 38,000 planned, corrected to 54,000 | 52,950 after synthesis; 46,224 without buffers and ties, which signoff's size check bounds at 57,000 | full-33 |
 | SRAMs | eight 512x32 | 8 (`LANES` = 8) | full-33 |
 | Starting utilization | 46% | 36.08% (core 3252.66 x 1079.84 um): not met, the macro rows set the outline | full-33 |
 | Die area | at most 3,688,000 um2 | 3,658,840 um2 (3272.90 x 1117.92 um), signoff's goals check passes | full-33 |
@@ -123,9 +123,9 @@ routing without overflow, and release 1.0. Known items:
 - `make ci` passed 7 of 7 in 690 s on a clean clone of 970540c with an empty
   `HOME`, alone on the machine (flow 577 s, scan shift ending at 690 s), and
   in 913 s on one of 2640f19 at the lowest priority beside a detailed route.
-- The requirements estimate about 38,000 cells and the locked limits plan
-  76,000; the specification corrects the planned size to 54,000
-  (`runs/synth-lanes.rst`, `runs/full-9.rst`).
+- The locked limits plan 38,000 cells, as the requirements do; the
+  specification corrects the planned size to 54,000 (`runs/synth-lanes.rst`,
+  `runs/full-9.rst`).
 - The CORDIC has no guard bits, so coefficients carry up to about 14 LSB of
   error against floating point; the model and the RTL agree bit for bit.
 - OpenROAD's timing model leaves the SDC's derates out, so the view writer
