@@ -3,9 +3,29 @@
 # gate tap whose registers see the clock well before the latest group's is made weaker
 # one size at a time, then its mid buffers, with timing measured again after each
 # round, which brings the groups' mean arrivals together.
+# The arrivals come from wires estimated at placement. A weak cell's delay grows with
+# its load, so a routed wire longer than the estimate moves its group far more than a
+# strong cell's: in full-33 a clkinv_2 tap estimated at a 0.48 ns slew drove 0.98 ns
+# after routing, and its group arrived about 0.5 ns late, while the cells estimated at
+# 0.44 ns or less stayed within 0.05 ns of their estimates. A step that leaves a changed
+# cell's output slew above NLC_CLOCK_BALANCE_MAX_SLEW (slow corner, on the estimate) is
+# undone: a tap keeps its size and the group goes on with its mid buffers, and a
+# group whose mid buffers' step was undone keeps its sizes.
 set balance_sizes [strip_setting NLC_CLOCK_BALANCE_CELLS]
 set balance_mid_sizes [strip_setting NLC_CLOCK_BALANCE_MID_CELLS]
 set balance_margin [strip_setting NLC_CLOCK_BALANCE_MARGIN]
+set balance_max_slew [strip_setting NLC_CLOCK_BALANCE_MAX_SLEW]
+
+proc clock_step_slew { undo } {
+  set worst 0.0
+  foreach step $undo {
+    set cell [lindex $step 0]
+    set output [clock_output $cell]
+    set pin [get_pins "[$cell getName]/[[$output getMTerm] getName]"]
+    set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+  }
+  return $worst
+}
 
 proc clock_group_sinks { inst } {
   set sinks {}
@@ -64,9 +84,9 @@ foreach inst [$block getInsts] {
 
 # One step weaker for a group: its tap first, then its mid buffers. Returns the undo.
 proc clock_weaken { inst } {
-  global balance_sizes balance_mid_sizes group_mids db
+  global balance_sizes balance_mid_sizes group_mids db tap_floor
   set size [lsearch -exact $balance_sizes [[$inst getMaster] getName]]
-  if { $size + 1 < [llength $balance_sizes] } {
+  if { $size + 1 < [llength $balance_sizes] && ![dict exists $tap_floor [$inst getName]] } {
     set undo [list [list $inst [[$inst getMaster] getName]]]
     $inst swapMaster [$db findMaster [lindex $balance_sizes [expr { $size + 1 }]]]
     return $undo
@@ -87,7 +107,9 @@ proc clock_weaken { inst } {
 set_propagated_clock [get_clocks clk]
 set frozen {}
 set previous {}
-for { set round 0 } { $round <= [llength $balance_sizes] + [llength $balance_mid_sizes] } { incr round } {
+set tap_floor {}
+# A round may only undo a step, so the bound is twice the number of sizes.
+for { set round 0 } { $round <= 2 * ([llength $balance_sizes] + [llength $balance_mid_sizes]) } { incr round } {
   estimate_parasitics -placement
   set arrivals {}
   foreach {inst group_sinks} $groups {
@@ -102,14 +124,29 @@ for { set round 0 } { $round <= [llength $balance_sizes] + [llength $balance_mid
     if { [lsearch -exact $frozen $name] >= 0 } {
       continue
     }
-    if { [dict exists $previous $name] && $arrival > $target + $balance_margin / 2 } {
-      foreach step [dict get $previous $name] {
-        lassign $step cell master
-        $cell swapMaster [$db findMaster $master]
+    if { [dict exists $previous $name] } {
+      set previous_step [dict get $previous $name]
+      set slew [clock_step_slew $previous_step]
+      if { $arrival > $target + $balance_margin / 2 || $slew > $balance_max_slew } {
+        foreach step [dict get $previous $name] {
+          lassign $step cell master
+          $cell swapMaster [$db findMaster $master]
+        }
+        dict unset previous $name
+        incr changed
+        if { $arrival <= $target + $balance_margin / 2 && [lindex $previous_step 0 0] == $inst } {
+          # The tap's step is undone for its slew: the mid buffers are tried next
+          puts [format "Clock balance: %s's step undone, slew %.3f ns over %.3f ns, its mid buffers next" \
+            $name $slew $balance_max_slew]
+          dict set tap_floor $name 1
+          continue
+        }
+        if { $slew > $balance_max_slew } {
+          puts [format "Clock balance: %s's step undone, slew %.3f ns over %.3f ns" $name $slew $balance_max_slew]
+        }
+        lappend frozen $name
+        continue
       }
-      lappend frozen $name
-      incr changed
-      continue
     }
     set undo {}
     if { $arrival < $target - $balance_margin } {
@@ -127,4 +164,99 @@ for { set round 0 } { $round <= [llength $balance_sizes] + [llength $balance_mid
   if { $changed == 0 } {
     break
   }
+}
+
+# Delay stages
+# A group still early by more than the margin once its cells are as weak as the slew
+# bound allows gets clock buffers in series ahead of its tap, at the tap. Each stage
+# drives only the next stage or the tap over a few microns, so its delay does not hang
+# on a routed wire. Each round adds the first cell of NLC_CLOCK_BALANCE_DELAY_CELLS that
+# keeps the group within half the margin past the target; a group that no cell fits, or
+# that has NLC_CLOCK_BALANCE_DELAY_STAGES stages, keeps what it has.
+set delay_cells [strip_setting NLC_CLOCK_BALANCE_DELAY_CELLS]
+set delay_limit [strip_setting NLC_CLOCK_BALANCE_DELAY_STAGES]
+
+proc clock_delay_insert { inst master_name stage } {
+  global block db
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set name "[$inst getName]_delay_$stage"
+  set cell [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  lassign [$inst getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  $input disconnect
+  [$cell findITerm A] connect $net
+  [clock_output $cell] connect $output
+  $input connect $output
+  return $cell
+}
+
+proc clock_delay_remove { inst cell } {
+  set output [[clock_output $cell] getNet]
+  set net [[$cell findITerm A] getNet]
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  [$inst findITerm A] connect $net
+}
+
+set delay_done {}
+set delay_stages {}
+set delay_try {}
+set delay_next {}
+# A round adds a stage or takes back the last one, so the bound allows each stage two
+# tries with every cell.
+for { set round 0 } { $round <= 2 * $delay_limit * [llength $delay_cells] + 1 } { incr round } {
+  estimate_parasitics -placement
+  set changed 0
+  # Every arrival is read before any change of the round
+  set arrivals {}
+  foreach {inst group_sinks} $groups {
+    lappend arrivals [clock_group_arrival $group_sinks]
+  }
+  foreach {inst group_sinks} $groups arrival $arrivals {
+    set name [$inst getName]
+    if { [lsearch -exact $delay_done $name] >= 0 } {
+      continue
+    }
+    # The last round's stage: kept unless it took the group past the target
+    if { [dict exists $delay_try $name] } {
+      lassign [dict get $delay_try $name] cell choice
+      dict unset delay_try $name
+      if { $arrival > $target + $balance_margin / 2 } {
+        clock_delay_remove $inst $cell
+        incr changed
+        if { $choice + 1 < [llength $delay_cells] } {
+          dict set delay_next $name [expr { $choice + 1 }]
+        } else {
+          lappend delay_done $name
+        }
+        continue
+      }
+      dict incr delay_stages $name
+    }
+    set stages [expr { [dict exists $delay_stages $name] ? [dict get $delay_stages $name] : 0 }]
+    if { $arrival >= $target - $balance_margin || $stages >= $delay_limit } {
+      lappend delay_done $name
+      continue
+    }
+    set choice [expr { [dict exists $delay_next $name] ? [dict get $delay_next $name] : 0 }]
+    set cell [clock_delay_insert $inst [lindex $delay_cells $choice] $stages]
+    dict set delay_try $name [list $cell $choice]
+    incr changed
+  }
+  puts [format "Clock balance delay round %d: group means %.3f to %.3f ns against %.3f ns, %d taps changed" \
+    $round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $changed]
+  if { $changed == 0 } {
+    break
+  }
+}
+if { [dict size $delay_try] > 0 } {
+  error "clock balance: delay stages left untried after the last round ([dict keys $delay_try])"
+}
+foreach {name stages} $delay_stages {
+  puts "Clock balance: $name has $stages delay stages"
 }

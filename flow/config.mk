@@ -118,6 +118,13 @@ export NLC_CLOCK_LEAF = 24
 export NLC_CLOCK_BALANCE_CELLS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
 export NLC_CLOCK_BALANCE_MID_CELLS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
 export NLC_CLOCK_BALANCE_MARGIN = 0.1
+# Largest output slew (ns, slow corner, placement estimate) of a cell that the balance
+# has weakened (flow/clock_balance.tcl)
+export NLC_CLOCK_BALANCE_MAX_SLEW ?= 0.44
+# Clock buffers that the balance may put in series ahead of an early tap, largest delay
+# first, and the most stages a tap may get (flow/clock_balance.tcl)
+export NLC_CLOCK_BALANCE_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+export NLC_CLOCK_BALANCE_DELAY_STAGES ?= 3
 export CTS_ARGS = -obstruction_aware -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 -sink_clustering_max_diameter 60 -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -root_buf sky130_fd_sc_hd__clkbuf_16
 export PRE_CTS_TCL = $(NLC_FLOW)/cts_start.tcl
 export POST_CTS_TCL = $(NLC_FLOW)/cts_repair.tcl
@@ -131,7 +138,13 @@ export POST_GLOBAL_ROUTE_TCL = $(NLC_FLOW)/global_route_report.tcl
 # macros' pin edge: a met2 reserve of 0.2 instead of 0.3 took full-11's placement from
 # 112 overflow and two guides inside SRAMs to 26 and none (run full-12).
 export NLC_ROUTE_LAYER_ADJUSTMENT ?= met1 0.25 met2 0.2 met3 0.1 met4 0.1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
+# met3 kept free along the clock trunk's rows (flow/route_start.tcl)
+export NLC_TRUNK_MET3_RESERVE ?= 0.4
+# The first route's overflow still falls after 30 rounds: on full-33's tree database the
+# congestion report summed 163, 104, 97, 51, 23 and 17 after rounds 10 to 60, and the
+# route ended with 22 overflow after 60 rounds against 93 after 30, in 4.3 minutes
+# against 1.5 (run grt-i60).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose -allow_congestion
 # Repair margins for this step only (flow/route_start.tcl). The antenna diodes come after
 # its repair_design and the detailed router's detours after its estimate, so nets are
 # buffered to a slew and load margin here; empty leaves the stock repair (runs full-23).

@@ -54,6 +54,40 @@ foreach { layer adjustment } $::env(NLC_ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# met3 reserve along the clock trunk
+# The trunk nets run east-west on met3 along the rows of the trunk inverters, under a
+# rule of double width and spacing. Where the tiles' own wiring filled met3 there, the
+# detailed router took the trunk down to met1 in short jogs: in full-33 the root net had
+# 89 um of met1 over tile 1's compressor and the 2_3 net 23 um beside it. Global routing
+# keeps NLC_TRUNK_MET3_RESERVE of met3 in the tiles of the trunk's rows, one tile to
+# each side, from the clock pin to the last trunk inverter, so that other nets' guides
+# leave the trunk its tracks; empty or 0 leaves met3 as the layer adjustment sets it.
+if { $::env(NLC_TRUNK_MET3_RESERVE) != "" && $::env(NLC_TRUNK_MET3_RESERVE) > 0 } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [string match "clk_trunk_*" [$inst getName]] } {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set port [$block findBTerm clk]
+  if { [llength $boxes] == 0 || $port == "NULL" } {
+    error "trunk reserve: no trunk inverters or no clk port"
+  }
+  lappend boxes [$port getBBox]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set inverters [lrange $boxes 0 end-1]
+  set y0 [tcl::mathfunc::min {*}[lmap box $inverters { $box yMin }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $inverters { $box yMax }]]
+  set tile 6.9
+  set region [list [expr { double($x0) / $units }] [expr { double($y0) / $units - $tile }] \
+    [expr { double($x1) / $units }] [expr { double($y1) / $units + $tile }]]
+  set_global_routing_region_adjustment $region -layer met3 -adjustment $::env(NLC_TRUNK_MET3_RESERVE)
+  puts [format "Trunk reserve: met3 %.2f over (%.2f %.2f) - (%.2f %.2f)" $::env(NLC_TRUNK_MET3_RESERVE) {*}$region]
+}
+
 # Repair margins of this step
 foreach { variable setting } [list SLEW_MARGIN $::env(NLC_GRT_SLEW_MARGIN) CAP_MARGIN $::env(NLC_GRT_CAP_MARGIN)] {
   if { $setting != "" } {
