@@ -141,10 +141,10 @@ export NLC_ROUTE_LAYER_ADJUSTMENT ?= met1 0.25 met2 0.2 met3 0.1 met4 0.1
 # met3 kept free along the clock trunk's rows (flow/route_start.tcl)
 export NLC_TRUNK_MET3_RESERVE ?= 0.4
 # The first route's overflow still falls after 30 rounds: on full-33's tree database the
-# congestion report summed 163, 104, 97, 51, 23 and 17 after rounds 10 to 60, and the
-# route ended with 22 overflow after 60 rounds against 93 after 30, in 4.3 minutes
-# against 1.5 (run grt-i60).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose -allow_congestion
+# route ended with 93 overflow after 30 rounds, 22 after 60 and 10 after 100 (1.5, 4.3 and
+# 10 minutes at 4 threads; runs grt-i60 and grt-i100), and the new tree's trial route
+# with 42 after 60 (run cts-3).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose -allow_congestion
 # Repair margins for this step only (flow/route_start.tcl). The antenna diodes come after
 # its repair_design and the detailed router's detours after its estimate, so nets are
 # buffered to a slew and load margin here; empty leaves the stock repair (runs full-23).
