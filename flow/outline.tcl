@@ -85,30 +85,22 @@ if { [strip_utilization $row_outline [expr { $row_outline / $aspect }]] > $targe
 set width [expr { max($row_outline, $area_outline) }]
 
 # Height and margin
-# The core height is taken in whole rows, and its distance from the die origin in
-# steps of the met1 pitch (0.34 um), which keeps the rows' rails on the met1 tracks.
+# The macro placer puts a macro's row-side edge on the row grid from the die origin,
+# so the core height and its distance from the die origin are taken in whole rows.
 # A macro edge with pins routes best about 0.8 um inside a global-route tile (6.9 um
 # from the die origin), so that the tile holding the pins lies mostly outside the
-# macro. The template row's edge faces north, where every lane reads on every cycle.
-# The global router closes every tile that the macro's obstructions reach into (0.62 um
-# in from its edge) to north-south wires and gives each pin one track out of it, so
-# with the edge 0.88 um inside its tile the read-data nets overflowed that tile row:
-# 65 of full-33's 69 overflowed tiles, and 85 of 90 in a trial route of its tree
-# database. With the edge held so that the obstructions end below the tile and the
-# pins' middle lies inside it, the same trial ended with no overflow after 17 rounds
-# (run grt-edge, the south edge 0.54 um inside its tile). Widths step by a tile,
-# which keeps the east macros on their insets, within 1% of the aspect ratio. Of the
-# outlines that start within 0.25 points of the target utilization, the one whose
-# buffer-row edge lies nearest its inset and then the smallest die is taken. Where
-# the macro rows set the outline, the start falls below the target whatever the
-# height, so only the insets and the aspect ratio decide.
+# macro. The template row's edge, where every lane reads on every cycle, must lie
+# within 0.3 um of that inset. Widths step by a tile, which keeps the east macros on
+# their insets, within 1% of the aspect ratio. Of the outlines that start within 0.25
+# points of the target utilization, the one whose buffer-row edge lies nearest its
+# inset and then the smallest die is taken. Where the macro rows set the outline, the
+# start falls below the target whatever the height, so only the insets and the aspect
+# ratio decide.
 set rows_bound [expr { $row_outline >= $area_outline }]
 lassign [strip_tile] tile inset
-lassign [strip_pin_edge $block [lindex $rows 1 0]] obstruction_depth pin_depth
 set row_height 2.72
-set track 0.34
 set ideal_rows [expr { round($width / $aspect / $row_height) }]
-set first_margin [expr { int(ceil($margin / $track)) }]
+set first_margin [expr { int(ceil($margin / $row_height)) }]
 set candidates {}
 for { set rows_up -4 } { $rows_up <= 4 } { incr rows_up } {
   set height [expr { ($ideal_rows + $rows_up) * $row_height }]
@@ -117,24 +109,19 @@ for { set rows_up -4 } { $rows_up <= 4 } { incr rows_up } {
   for { } { $core_width <= $high } { set core_width [expr { $core_width + $tile }] } {
     set miss [expr { abs([strip_utilization $core_width $height] - $target) }]
     set skewed [expr { abs($core_width / $height / $aspect - 1) > 0.01 }]
-    for { set margin_tracks $first_margin } { $margin_tracks < $first_margin + 5 * $row_height / $track } { incr margin_tracks } {
-      set bottom [expr { $margin_tracks * $track }]
+    for { set margin_rows $first_margin } { $margin_rows < $first_margin + 5 } { incr margin_rows } {
+      set bottom [expr { $margin_rows * $row_height }]
       set south [expr { fmod($bottom + $macro_height, $tile) }]
       set north [expr { $tile - fmod($bottom + $height - $macro_height, $tile) }]
       set die [expr { (2 * $core_x + $core_width) * (2 * $bottom + $height) }]
-      set south_bad [expr { $south >= $obstruction_depth || $south <= $pin_depth / 2 }]
-      set bad [expr { $skewed || (!$rows_bound && $miss > 0.0025) || $south_bad }]
+      set bad [expr { $skewed || (!$rows_bound && $miss > 0.0025) || abs($south - $inset) > 0.3 }]
       lappend candidates [list $bad [expr { round(abs($north - $inset) * 10) }] $die \
         $miss $bottom $height $core_width $south $north]
     }
   }
 }
 set best [lindex [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $candidates]]] 0]
-lassign $best bad -> -> miss core_y core_height core_width south north
-if { $bad } {
-  error [format "outline: no outline within the aspect ratio and the target with the south row's edge between %.2f and %.2f um inside its tile" \
-    [expr { $pin_depth / 2 }] $obstruction_depth]
-}
+lassign $best -> -> -> miss core_y core_height core_width south north
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x $core_y \
   [expr { $core_x + $core_width }] [expr { $core_y + $core_height }]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \

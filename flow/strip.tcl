@@ -52,36 +52,6 @@ proc strip_macro_size { block inst } {
   return [list [strip_um $block [$master getWidth]] [strip_um $block [$master getHeight]]]
 }
 
-# Depth of a macro's obstructions and of its signal pins from the edge at the master's
-# origin (y = 0), which the south row (MX) turns to face north: the obstructions'
-# nearest distance from that edge, and the deepest reach of a signal pin on it.
-proc strip_pin_edge { block inst } {
-  set master [$inst getMaster]
-  set obstruction {}
-  foreach box [$master getObstructions] {
-    if { [$box getTechLayer] != "NULL" && ($obstruction == {} || [$box yMin] < $obstruction) } {
-      set obstruction [$box yMin]
-    }
-  }
-  set pin 0
-  foreach mterm [$master getMTerms] {
-    if { [$mterm getSigType] != "SIGNAL" } {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if { [$box yMin] == 0 } {
-          set pin [expr { max($pin, [$box yMax]) }]
-        }
-      }
-    }
-  }
-  if { $obstruction == {} || $pin == 0 } {
-    error "strip: [$master getName] has no obstruction or no signal pin on its edge at y = 0"
-  }
-  return [list [strip_um $block $obstruction] [strip_um $block $pin]]
-}
-
 # The middle gap of a row: the widest space between neighbouring macros
 proc strip_middle_gap { row } {
   set widest {}
@@ -105,7 +75,6 @@ proc strip_slots { rows } {
 # Global-route tiles are 6.9 um squares from the die origin.  A macro edge that
 # carries pins sits 0.8 um inside a tile, so the tile that holds the pins is mostly
 # outside the macro.  Edges deeper inside a tile starved the pin tiles of capacity.
-# The south row's edge is held closer (flow/outline.tcl).
 proc strip_tile { } {
   return {6.9 0.8}
 }
