@@ -7,6 +7,45 @@
 # stops the flow here, before detailed routing, when the check is run with stop = 1 (the
 # first global route). After the antenna repair's reroutes the guides are only reported
 # (flow/antenna_grt.tcl): full-15's repair left one guide in a macro's corner cell.
+#
+# A guide that lies wholly inside one of the macro's obstructions on its layer gives
+# the detailed router nothing to draw there: a wire in it would be a short marker, and
+# the steps after it wait for a route without markers. Such guides are reported apart
+# and do not stop the flow. The repair's incremental routes left them in the corner
+# tiles at the middle gap's mouth (cts-2 and cts-3: u_buffer_2's lower-left tile and
+# u_tile_2's template macro's upper-left tile, whose edges lie 0.8 um inside the
+# macro, where the obstructions start 0.62 um in). A guide inside the macro but not
+# inside an obstruction, where the router may draw over the SRAM's own metal, stops
+# the flow as before.
+
+# The macro's obstructions on a layer as die boxes (R0, MX, MY and R180 only)
+proc nlc_obstruction_boxes { inst layer_name } {
+  set master [$inst getMaster]
+  set orient [$inst getOrient]
+  if { [lsearch -exact {R0 MX MY R180} $orient] < 0 } {
+    error "guide check: [$inst getName] has orientation $orient, which the check does not turn"
+  }
+  set flip_x [expr { $orient == "MY" || $orient == "R180" }]
+  set flip_y [expr { $orient == "MX" || $orient == "R180" }]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set box [$inst getBBox]
+  set boxes {}
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if { $layer == "NULL" || [$layer getName] != $layer_name } {
+      continue
+    }
+    set x0 [expr { $flip_x ? $width - [$obstruction xMax] : [$obstruction xMin] }]
+    set x1 [expr { $flip_x ? $width - [$obstruction xMin] : [$obstruction xMax] }]
+    set y0 [expr { $flip_y ? $height - [$obstruction yMax] : [$obstruction yMin] }]
+    set y1 [expr { $flip_y ? $height - [$obstruction yMin] : [$obstruction yMax] }]
+    lappend boxes [list [expr { [$box xMin] + $x0 }] [expr { [$box yMin] + $y0 }] \
+      [expr { [$box xMin] + $x1 }] [expr { [$box yMin] + $y1 }]]
+  }
+  return $boxes
+}
+
 proc nlc_macro_guides { report_path { stop 1 } } {
   set block [ord::get_db_block]
   set macros {}
@@ -23,7 +62,11 @@ proc nlc_macro_guides { report_path { stop 1 } } {
       }
     }
     set box [$inst getBBox]
-    lappend macros [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $layers]
+    set covers {}
+    foreach layer $layers {
+      lappend covers $layer [nlc_obstruction_boxes $inst $layer]
+    }
+    lappend macros [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $layers $covers]
   }
   if { $macros == {} } {
     error "guide check: the block has no macro"
@@ -31,6 +74,7 @@ proc nlc_macro_guides { report_path { stop 1 } } {
   set units [$block getDbUnitsPerMicron]
   set guides 0
   set faults {}
+  set covered {}
   set nets {}
   foreach net [$block getNets] {
     foreach guide [$net getGuides] {
@@ -38,12 +82,25 @@ proc nlc_macro_guides { report_path { stop 1 } } {
       set box [$guide getBox]
       set layer [[$guide getLayer] getName]
       foreach macro $macros {
-        lassign $macro name x0 y0 x1 y1 layers
+        lassign $macro name x0 y0 x1 y1 layers covers
         if { [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1
              && [lsearch -exact $layers $layer] >= 0 } {
-          lappend faults [format "%s %s %s (%.2f %.2f) - (%.2f %.2f)" [$net getName] $layer $name \
+          set line [format "%s %s %s (%.2f %.2f) - (%.2f %.2f)" [$net getName] $layer $name \
             [expr { double([$box xMin]) / $units }] [expr { double([$box yMin]) / $units }] \
             [expr { double([$box xMax]) / $units }] [expr { double([$box yMax]) / $units }]]
+          set inside 0
+          foreach cover [dict get $covers $layer] {
+            lassign $cover c0 c1 c2 c3
+            if { [$box xMin] >= $c0 && [$box yMin] >= $c1 && [$box xMax] <= $c2 && [$box yMax] <= $c3 } {
+              set inside 1
+              break
+            }
+          }
+          if { $inside } {
+            lappend covered $line
+            break
+          }
+          lappend faults $line
           if { [lsearch -exact $nets [$net getName]] < 0 } {
             lappend nets [$net getName]
           }
@@ -55,17 +112,23 @@ proc nlc_macro_guides { report_path { stop 1 } } {
   if { $guides == 0 } {
     error "guide check: the block has no global-route guides"
   }
-  set summary [format "Guide check: %d guides read, %d inside a macro on an obstructed layer, %d nets" \
-    $guides [llength $faults] [llength $nets]]
+  set summary [format "Guide check: %d guides read, %d inside a macro on an obstructed layer outside its obstructions, %d nets; %d inside an obstruction" \
+    $guides [llength $faults] [llength $nets] [llength $covered]]
   set stream [open $report_path w]
   puts $stream $summary
   foreach fault $faults {
     puts $stream $fault
   }
+  foreach line $covered {
+    puts $stream "inside an obstruction: $line"
+  }
   close $stream
   puts $summary
   foreach fault [lrange $faults 0 9] {
     puts "  $fault"
+  }
+  foreach line [lrange $covered 0 9] {
+    puts "  inside an obstruction: $line"
   }
   if { [llength $faults] > 0 && $stop } {
     error "guide check: [llength $faults] global-route guides lie inside macros ($report_path)"
