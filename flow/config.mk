@@ -52,6 +52,8 @@ export NLC_WEST_BAND = 200
 export NLC_MACRO_GAP = 60
 export NLC_MIDDLE_GAP = 170
 export NLC_MACRO_HALO = 10
+# South macro row raised off the core's edge by this many um (flow/macros.tcl, trial)
+export NLC_SOUTH_ROW_LIFT ?= 0
 export NLC_CORE_MARGIN = 10
 export PRE_FLOORPLAN_TCL = $(NLC_FLOW)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(NLC_FLOW)/macros.tcl

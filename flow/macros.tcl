@@ -13,7 +13,12 @@ set core_width [strip_um $block [$core dx]]
 set slot_x [strip_slot_x $slots $macro_width $core_width $core_x]
 
 # North row faces port 0 south (R0), south row faces it north (MX)
-foreach row $rows y [list [expr { $core_top - $macro_height }] $core_bottom] orient {R0 MX} {
+# NLC_SOUTH_ROW_LIFT (um, 0 by default) raises the south row off the core's edge, so
+# that its pin edge can sit where the SRAM's obstructions end below a global-route tile
+# (trial: the core stays on the row grid from the die origin, and the macro placer keeps
+# macros inside the core).
+set lift [strip_setting NLC_SOUTH_ROW_LIFT]
+foreach row $rows y [list [expr { $core_top - $macro_height }] [expr { $core_bottom + $lift }]] orient {R0 MX} {
   foreach inst $row x $slot_x {
     if { $inst == "" } {
       continue
@@ -44,7 +49,7 @@ foreach row $rows {
     }
     set left [[lindex $row [expr { $slot - 1 }]] getBBox]
     set right [[lindex $row $slot] getBBox]
-    set bottom [expr { [$core yMin] + (([$left yMin] - [$core yMin]) / $row_height) * $row_height }]
+    set bottom [expr { [$core yMin] + (max(0, [$left yMin] - [$core yMin]) / $row_height) * $row_height }]
     set top [expr { [$core yMin] + (([$left yMax] - [$core yMin] + $row_height - 1) / $row_height) * $row_height }]
     set blockage [odb::dbBlockage_create $block [$left xMax] $bottom [$right xMin] $top]
     $blockage setSoft
