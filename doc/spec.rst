@@ -880,11 +880,18 @@ middle of its registers. Because the zones hold very different numbers of
 registers (about 2,200 in the west zone and about 120 in the quietest), the
 taps carry different loads. A balancing step measures the mean clock arrival
 of each tap's registers and makes the early taps, then their mid buffers, one
-size weaker at a time, up to the latest tap's mean. The stock tree builder
-then grows only the ``rclk`` tree.
+size weaker at a time, up to the latest tap's mean. The arrivals come from
+wires estimated at placement, and a weak cell's delay grows with its load, so
+no step may leave a changed cell's output slew above 0.44 ns at the slow
+corner: a clkinv_2 tap estimated at 0.48 ns drove its mid buffers through
+0.98 ns once routed (run ``full-33``). A group still early then gets one to
+three clock buffers in series ahead of its tap, whose delay does not hang on
+a routed wire. The stock tree builder then grows only the ``rclk`` tree.
 
 The trunk nets (the pin's net and the outputs of the trunk inverters) take the
-trunk rule. Every other clock net that drives only buffers is kept on met3 and
+trunk rule, and global routing holds back 40% of met3's capacity in the tiles along the
+trunk's rows, so that the tiles' own wiring leaves the trunk its tracks. Every
+other clock net that drives only buffers is kept on met3 and
 met4 by the global router without the rule, and the leaf nets are free.
 Double-width trunks take met3 and met4 tracks from the buses that cross the
 strip, which is why no trunk branch enters the pin gaps.
