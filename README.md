@@ -66,8 +66,12 @@ Figures of `full-33` come from its `make signoff` on a clean clone of
 full-33's detailed route, `make finish views` in a source copy, and the
 sign-off of its database with the bench and open items of this commit
 (`runs/signoff.csv`), with `make scan-shift` and `make clock-targets` on it.
-The flow of 9b928c9 and later gives full-35's ECO on full-33's route; a run
-from synthesis at this commit has not been made. Mutant and coverage
+The flow of 9b928c9 gives full-35's ECO on full-33's route. Since then the
+tree step's balance is bounded by slew and adds delay stages, the first
+global route runs 100 congestion rounds, met3 is held back along the trunk
+and the guide check passes guides inside a macro's obstructions (bd99045 to
+36d7fd3, `runs/full-36.rst`); a run of this flow from synthesis (full-37)
+has not finished, so full-35 stays the handed-off database. Mutant and coverage
 figures are signoff's on the bench and RTL of this commit. Every SRAM timing
 figure rests on the typical-only SRAM view, so it is an estimate. Earlier
 runs, on the RTL before 8cb4916, are in `runs/`; the last of them,
