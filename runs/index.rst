@@ -214,6 +214,24 @@ full-35         9b928c9    timing ECO, fill,    -0.237    -0.41     +0.076    50
 full-34         2640f19 +  timing ECO trial,    not read  not read  not read  50         n/a   157 repeaters on 158 nets:
                 repeaters  stopped in its                                                      20,251 to 3,762 markers in
                            reroute                                                             rounds 0 to 8
+cts-3           bd99045    global routing,      +0.051    0.00      +0.052    42         n/a   balance bounded by slew, delay
+                           stopped by the guide                                                stages: group means 2.805 to
+                           check (trial)                                                       3.038 ns; 2 guides in corner
+                                                                                               tiles inside obstructions
+grt-i60         c6c3668    first global route   n/a       n/a       n/a       22         n/a   60 rounds on full-33's tree
+                           (trial)                                                             database (93 after 30)
+grt-i100        c6c3668    first global route   n/a       n/a       n/a       10         n/a   100 rounds on full-33's tree
+                           (trial)                                                             database, 10 minutes
+grt-edge        c6c3668    first global route   n/a       n/a       n/a       0          n/a   macro rows moved 0.30 or 0.34
+                           (trial)                                                             um: the template pin edge 0.58
+                                                                                               or 0.54 um inside its tile
+full-36         b8a178f    global routing,      not read  not read  not read  7,391      n/a   core margin in met1 pitches: the
+                           stopped in its first                               (round 20)       floorplan kept the row grid,
+                           route                                                               north row down a row
+lift-1          36d7fd3 +  global routing       -0.426    -3.88     +0.051    0          n/a   south row lifted 6.6 um: first
+                lift       (trial)                                                             route without overflow;
+                                                                                               -0.052 ns before the antenna
+                                                                                               repair
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
@@ -225,7 +243,8 @@ full-8's placement), ``full-9.rst`` (full-8's routing, layers-1, fa-1,
 full-9 and full-10), ``full-15.rst`` (ant-1, full-15 to full-19) and
 ``full-20.rst`` (eco-1, eco-2, full-20 to full-25) and ``full-26.rst``
 (full-26 to full-32, drt-0, drt-1, skew-1, rep-1, rep-2) and ``full-33.rst``
-(full-33 to full-35, grt-m1, cts-2). The run
+(full-33 to full-35, grt-m1, cts-2) and ``full-36.rst`` (cts-3, grt-i60,
+grt-i100, grt-edge, full-36, lift-1, full-37). The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures
