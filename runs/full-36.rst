@@ -132,4 +132,95 @@ run with it has not been made.
 Run full-37
 -----------
 
-FULL-37-PLACEHOLDER
+``make signoff`` on a clean clone of 5d0373e with ``build/`` empty,
+``NUM_CORES`` 8 and the router at its pinned 14 threads, brought to 36d7fd3
+before its global-route step (that commit changes only the guide check). Its
+flow is that of 7aeef16 with the new guide check, and the later commits change
+nothing that it reads (``NLC_SOUTH_ROW_LIFT`` stays 0).
+
+::
+
+    1_synth                 52,958 cells (synth_stat), as full-33
+    3_placed slow setup WNS 0.381 ns, fast hold WNS 0.023 ns (full-33's placement, the same figures)
+    clock balance: group means 2.805 to 3.038 ns, one delay stage ahead of taps 1, 2, 3, 5, 6, 7
+    4_cts slow setup WNS 0.079 ns, fast hold WNS 0.051 ns
+    first global route: met1 1, met2 12, met3 11, met4 4 overflow (28 in all), 1,303 s
+        (full-33: 50); the report's sum after rounds 10 to 60: 222, 77, 64, 51, 46, 39
+    repair_design: 390 buffers in 295 nets; repair_timing: final WNS +0.007 ns, 17 buffers,
+        20 hold buffers
+    Guide check: 484908 guides read, none inside a macro
+    Antenna repair at global routing: 660 nets over the ratio before the repair, 9 after
+    5_global_route slow setup WNS -0.077 ns TNS -0.16 ns, fast hold WNS 0.051 ns
+    step times: 5_1_grt 3,342 s, 5_2_route 5,807 s
+    detailed route: 55,189, 38,037, 34,293, 9,420, 3,408 ... markers, none after round 16
+    antenna rounds: 112 nets over the ratio, then 11, then none
+    5_2_routed slow setup WNS -2.921 ns TNS -25.09 ns, fast hold WNS 0.028 ns
+    timing ECO: 362 cells resized, 44 pin swaps, setup -0.126 ns on the estimate before the
+        reroute; 111 keep-outs over the held wires
+
+The pin-row tiles along the template macros again hold most of the first
+route's overflow (65 of the report's 79). Setup at global routing is 0.154 ns
+better than full-33's after the antenna repair.
+
+After the ECO's reroute (no markers) one antenna round took 17 violations
+to none, every held wire came back unchanged, and the ECO's own timing read
+``5_2_eco slow setup WNS -0.161 ns TNS -0.24 ns, fast hold WNS 0.037 ns``.
+The step took 2,637 s. ``make finish views`` followed in the same run.
+
+Clock targets on the final database (``build/views/clock_targets.rpt``):
+
+::
+
+    clk  slow insertion  3.665 ns at u_detect/snap_pos[22]$_DFFE_PP_/CLK   (limit 3.5; full-35 3.787, full-30 3.094)
+    clk  slow earliest   2.947 ns at u_tile_2/u_lane_0/shadow_offset[9]$_SDFFE_PP0P_/CLK
+    clk  slow skew       0.718 ns                                          (limit 0.7; full-35 0.973, full-30 0.405)
+    trunk below met3: 33.8 um of pin access, 58.6 um away from the pins    (full-35 173.6, full-30 69.5)
+        clk_trunk_root_net 8.0 um (full-35 89.0), clk_trunk_0_3_net 18.4, clk_trunk_4_7_net 15.3
+    trunk met3 and met4 inside the pin gaps 449.4 um (information)
+
+The latest sink hangs on tap 2 (slow corner, without the derates that the
+report adds)::
+
+    clk_trunk_root/Y    clkinv_16  load 0.452 pF  0.292 ns
+    clk_trunk_0_3/Y     clkinv_16  load 0.295 pF  0.649 ns
+    clk_trunk_2_3/Y     clkinv_16  load 0.124 pF  0.317 ns
+    clk_tap_2_delay_0/X clkbuf_1   load 0.010 pF  0.275 ns
+    clk_tap_2/Y         clkinv_4   load 0.155 pF  0.373 ns, slew 0.467 ns (0.276 ns estimated at the tree)
+    clk_tap_2_mid_1/X   clkbuf_16  load 0.266 pF  0.638 ns
+    clk_tap_2_leaf_14/X clkbuf_16  load 0.103 pF  0.449 ns
+
+Two causes remain. Tap 2's net again routes far longer than its estimate:
+the bound kept it a clkinv_4, whose slew went from 0.28 to 0.47 ns, and the
+balance also gave its group a delay stage. And the met3 reserve along the
+trunk's rows, which took the root net's wire below met3 from 89.0 to 8.0 um,
+also made the root net longer: 1,720.6 um of met3 and 1,088.0 um of met4,
+through the pin gaps, against 1,562.9 and 8.2 um in full-35 (0.452 pF
+against 0.323 pF), which delays every sink. A balance by delay stages alone,
+with the taps and mid buffers at full strength, and a reserve that leaves the
+trunk's own rows to the trunk are the next changes; neither has been run.
+
+Sign-off of full-37's database in the checkout (``signoff run --record``
+with the open items of 71264ef, ``runs/signoff.csv``):
+
+::
+
+    SIGNOFF FAIL diaspore_nlc (not signed off): 26 passed; failed: clocks; open: slack, electrical
+    slack       setup/func/ss_100C_1v60 -0.088 ns, 1 of 12,221 endpoints (u_tile_1/chain_out[0][35]),
+                hold +0.059 ns
+    clocks      slew/func/tt_025C_1v80 and slew/shift/tt_025C_1v80: 158.19 ps (at most 150) at
+                u_tile_0/u_lane_0/shadow_im[4]$_SDFFE_PP0P_/CLK, 22 of 5,956 pins over; the
+                port-skew item open since full-33: nothing fails under it
+    electrical  slow corner 1,053 slew pins (worst 4.327 ns, place11142/A) and 34 capacitance pins,
+                typical 183 and 19, fast 44 and 9, the same in shift; scan_out port buffers
+    drc 1,420 s, lvs, routing, antenna, parasitics, power 106.56 mW, IR 0.88% / 0.74%: pass
+    own checks: scan shift 8 of 8 chains, reset-x 111 of 111
+
+Against full-35, setup (-0.088 against -0.237 ns), the port-register skew
+(passes against 0.617 ns), insertion (3.665 against 3.787 ns), skew (0.718
+against 0.973 ns), the first route's overflow (28 against 50) and the trunk
+wire below met3 (58.6 against 173.6 um) are better; slew and capacitance
+(1,053 and 34 pins against 817 and 22 at the slow corner) and the clock slew
+(158.19 against 140.58 ps) are worse. Against full-30, setup and the trunk
+wire are better, and the insertion delay, skew and overflow (26) are not.
+Where the clock slew and the added slew pins come from has not been traced.
+full-37 is the handed-off database.

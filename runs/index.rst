@@ -232,6 +232,11 @@ lift-1          36d7fd3 +  global routing       -0.426    -3.88     +0.051    0 
                 lift       (trial)                                                             route without overflow;
                                                                                                -0.052 ns before the antenna
                                                                                                repair
+full-37         5d0373e,   GDS, views, signoff  -0.088    -0.09     +0.059    28         pass  clean clone, make signoff:
+                36d7fd3    (clean clone, make                                                  port skew passes; insertion
+                from its   signoff)                                                            3.665 ns, skew 0.718 ns; clock
+                global                                                                         slew 158 ps at typical fails
+                route
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``

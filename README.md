@@ -10,73 +10,75 @@ goes to the Doppler processor. It is one flat block in sky130hd with eight
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the final database of run `full-35` (drawn by `make
+The picture is the final database of run `full-37` (drawn by `make
 picture-routed`): buffer macros along the north edge, template macros along
 the south edge, the logic in the channel, the gaps and the west band.
 
 Status
 ------
 
-The design is **not signed off**. The handed-off database is run `full-35`
-(`runs/full-33.rst`): the detailed route of run `full-33` (`make signoff` on
-a clean clone of 8cb4916 with `build/` empty, the first layout of the
-present RTL, in which a TEMPLATE write that the register file has carried
-out reaches the template macros through a `clk` reset) taken through the
-timing ECO of 9b928c9, then to GDS and the views. Its sign-off reads SIGNOFF
-OPEN: 26 checks pass (lock, routing, DRC, LVS, antennas, parasitics, power,
-IR, grid, goals and the function checks among them), and slack, clocks and
-electrical are open, each on the items that `signoff/pending` names. Slack
-misses on setup (-0.237 ns at five of tile 1's partial-sum registers),
-clocks on the port-register skew of `clk` at the slow corner (0.617 ns
-against 0.5 ns), and electrical on slew, capacitance and three scan-out
-ports without a buffer. The scan-shift and four-state reset checks pass,
-and the clock targets, trunk layers and starting utilization fail.
+The design is **not signed off**. The handed-off database is run `full-37`
+(`runs/full-36.rst`): `make signoff` on a clean clone of 5d0373e with
+`build/` empty, brought to 36d7fd3 before its global route, a run of the
+present RTL and flow from synthesis. Its sign-off read SIGNOFF FAIL: 26
+checks pass (lock, routing, DRC, LVS, antennas, parasitics, power, IR, grid,
+goals and the function checks among them), slack and electrical are open on
+the items that `signoff/pending` names, and clocks failed, on the `clk` slew
+at the typical corner, which no open item covered, and on the open item of
+the port-register skew, under which nothing fails any more. This commit
+lists the clock slew as open and removes the port-skew item (clocks alone,
+run again with them: OPEN, 14 of 16 items, the two clock-slew items open).
+Slack misses on setup by 0.088 ns at one of tile 1's partial-sum registers,
+clocks on the `clk` slew at 22 register clock pins at the typical corner
+(158.19 ps against 150 ps), and electrical on slew, capacitance and three
+scan-out ports without a buffer; the port-register skew of `clk` now
+passes. The scan-shift and four-state reset checks pass, and the clock
+targets (insertion 3.665 ns, skew 0.718 ns), trunk layers and starting
+utilization fail.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack, clocks and electrical open on their listed items | full-35 |
-| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -0.237 ns in func after the timing ECO, 5 of 12,221 endpoints, tile 1's partial-sum registers (-2.224 ns on the route before it, -0.231 ns at global routing) | full-35 |
-| Hold, ff_n40C_1v95 | slack at least 0 | +0.076 ns | full-35 |
-| Detailed-route markers | none | none after round 16 of the route, after each antenna round and after the ECO's reroute (round 16) and its antenna round; signoff's routing check passes | full-33, full-35 |
-| Antennas | none | none after two rounds (86 and 9 nets), and after the ECO's round (2 nets) | full-33, full-35 |
-| DRC, LVS | clean | clean (the kit's deck; density not checked; the SRAMs as black boxes in both) | full-35 |
-| Slew and capacitance | within limits | slow corner 817 slew and 22 capacitance pins over (worst 2.996 ns, 530.4 fF), typical 157 and 14, fast 42 and 8, the same in shift; scan_out[2], [3] and [7] have no port buffer | full-35 |
-| Clock slew | 150 ps at the typical corner | 140.58 ps at most | full-35 |
-| Port-register skew of `clk` | 0.5 ns | 0.617 ns at the slow corner (0.291 typical, 0.166 fast) | full-35 |
-| Power | reported | 106.33 mW on the bench workload, 64.84 mW of it the SRAMs' estimate (signoff's power check) | full-35 |
-| Static IR drop | 3% per rail | 0.87% VDD, 0.73% VSS (15.7 and 13.2 mV worst) | full-35 |
-| Cells | about 38,000 planned, corrected to 54,000 | 52,950 after synthesis; 46,224 without buffers and ties, which signoff's size check bounds at 57,000 | full-33 |
-| SRAMs | eight 512x32 | 8 (`LANES` = 8) | full-33 |
-| Starting utilization | 46% | 36.08% (core 3252.66 x 1079.84 um): not met, the macro rows set the outline | full-33 |
-| Die area | at most 3,688,000 um2 | 3,658,840 um2 (3272.90 x 1117.92 um), signoff's goals check passes | full-33 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; clocks failed on the clock slew at the typical corner and on an open item with nothing under it, slack and electrical open on their listed items | full-37 |
+| Setup at 75 MHz (13.333 ns), ss_100C_1v60, derate 1.134 | slack at least 0 | -0.088 ns in func after the timing ECO, 1 of 12,221 endpoints, tile 1's partial-sum register chain_out[0][35] (-2.921 ns on the route before it, -0.077 ns at global routing) | full-37 |
+| Hold, ff_n40C_1v95 | slack at least 0 | +0.059 ns | full-37 |
+| Detailed-route markers | none | none after round 16 of the route, after each antenna round and after the ECO's reroute and its antenna round; signoff's routing check passes | full-37 |
+| Antennas | none | none after two rounds (112 and 11 nets), and after the ECO's round (17 violations); signoff's antenna check passes | full-37 |
+| DRC, LVS | clean | clean (the kit's deck; density not checked; the SRAMs as black boxes in both) | full-37 |
+| Slew and capacitance | within limits | slow corner 1,053 slew and 34 capacitance pins over (worst 4.327 ns on place11142/A, 535.8 fF), typical 183 and 19, fast 44 and 9, the same in shift (full-35: 817 and 22 at the slow corner); scan_out[2], [3] and [7] have no port buffer | full-37 |
+| Clock slew | 150 ps at the typical corner | 158.19 ps at u_tile_0/u_lane_0/shadow_im[4], 22 of 5,956 register clock pins over (full-35: 140.58 ps at most) | full-37 |
+| Port-register skew of `clk` | 0.5 ns | passes (signoff's clocks check; full-35: 0.617 ns at the slow corner) | full-37 |
+| Power | reported | 106.56 mW on the bench workload (signoff's power check) | full-37 |
+| Static IR drop | 3% per rail | 0.88% VDD, 0.74% VSS (15.8 and 13.3 mV worst) | full-37 |
+| Cells | about 38,000 planned, corrected to 54,000 | 52,958 after synthesis (synth_stat); 46,224 without buffers and ties, which signoff's size check bounds at 57,000 | full-37 |
+| SRAMs | eight 512x32 | 8 (`LANES` = 8) | full-37 |
+| Starting utilization | 46% | 36.08% (core 3252.66 x 1079.84 um): not met, the macro rows set the outline | full-37 |
+| Die area | at most 3,688,000 um2 | 3,658,840 um2 (3272.90 x 1117.92 um), signoff's goals check passes | full-37 |
 | Latency, first bin in to first bin out | at most 1,400 cycles | 1,331 | bench workload |
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | 100%, 100% | signoff coverage |
-| Skew within `clk` | 0.7 ns | 0.973 ns at the slow corner on the routed database (0.275 ns fast): not met, tap 2's group arrives late | full-35 |
-| Insertion delay of `clk` | 3.5 ns | 3.787 ns at the slow corner (1.333 ns fast): not met, as the skew | full-35 |
-| Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have wire below met3: 173.6 um away from the pins and 29.9 um of pin access | full-35 |
-| Global-route overflow | none before detailed routing | 50 in the first route (met2 34, met3 12, met4 4), no guide inside an SRAM | full-33 |
-| Setup at global routing | slack at least 0 | -0.231 ns after the antenna repair, +0.050 ns before it | full-33 |
-| Scan shift, every chain | passes | 8 of 8 chains of the final netlist (838 flops each on `clk`, 90 on `rclk`) | full-35 |
+| Skew within `clk` | 0.7 ns | 0.718 ns at the slow corner on the routed database (0.224 ns fast): not met; full-35 0.973 ns, full-30 0.405 ns | full-37 |
+| Insertion delay of `clk` | 3.5 ns | 3.665 ns at the slow corner (1.334 ns fast): not met, tap 2's routed net and a longer trunk root; full-35 3.787 ns, full-30 3.094 ns | full-37 |
+| Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have wire below met3: 58.6 um away from the pins (root net 8.0 um) and 33.8 um of pin access (full-35: 173.6 um, full-30: 69.5 um) | full-37 |
+| Global-route overflow | none before detailed routing | 28 in the first route after 100 rounds (met1 1, met2 12, met3 11, met4 4; full-33: 50, full-30: 26), most in the tile row along the template macros' pin edge; no guide inside an SRAM | full-37 |
+| Setup at global routing | slack at least 0 | -0.077 ns after the antenna repair, +0.007 ns before it | full-37 |
+| Scan shift, every chain | passes | 8 of 8 chains of the final netlist (838 flops each on `clk`, 90 on `rclk`) | full-37 |
 | Four-state reset, Icarus | no control output unknown | 111 of 111 checks | this commit's RTL |
 
-Figures of `full-33` come from its `make signoff` on a clean clone of
-8cb4916. Those of `full-35` come from the fill step of 9b928c9 on
-full-33's detailed route, `make finish views` in a source copy, and the
-sign-off of its database with the bench and open items of this commit
+Figures of `full-37` come from its `make signoff` on a clean clone of
+5d0373e brought to 36d7fd3 before its global route (the later commits
+change nothing that the flow reads: `NLC_SOUTH_ROW_LIFT` stays 0), and from
+the sign-off of its database with the bench and open items of this commit
 (`runs/signoff.csv`), with `make scan-shift` and `make clock-targets` on it.
-The flow of 9b928c9 gives full-35's ECO on full-33's route. Since then the
-tree step's balance is bounded by slew and adds delay stages, the first
-global route runs 100 congestion rounds, met3 is held back along the trunk
-and the guide check passes guides inside a macro's obstructions (bd99045 to
-36d7fd3, `runs/full-36.rst`); a run of this flow from synthesis (full-37)
-has not finished, so full-35 stays the handed-off database. Mutant and coverage
-figures are signoff's on the bench and RTL of this commit. Every SRAM timing
-figure rests on the typical-only SRAM view, so it is an estimate. Earlier
-runs, on the RTL before 8cb4916, are in `runs/`; the last of them,
-`full-30`, read SIGNOFF FAIL with slack and electrical open and antenna
-failed only on its open item.
+The clone's own `make signoff` read the same (25 passed there, since the lock
+check does not apply outside this checkout), with scan shift and the
+four-state reset passing and the clock-target check failing. Mutant and coverage figures are signoff's on the bench and RTL of this
+commit. Every SRAM timing figure rests on the typical-only SRAM view, so it
+is an estimate. Earlier runs are in `runs/`: full-35 (`runs/full-33.rst`),
+the layout before this one, read SIGNOFF OPEN with setup at -0.237 ns, the
+port-register skew at 0.617 ns, insertion 3.787 ns and skew 0.973 ns, and
+full-30, the last layout of the RTL before 8cb4916, SIGNOFF FAIL with
+setup at -0.222 ns and the clock targets met.
 
 Closed: the trial netlist (specification, model, full RTL, testbench,
 constraints, qualification script, flow through placement, CI), the five
@@ -90,43 +92,47 @@ net whole, antennas on the routed database, TEMPLATE writes that a `clk`
 reset no longer drops (8cb4916, bench run `reset_template`), and the
 interface and specification figures for BUSY, the framing bits, the register
 port's waits, stopped clocks and the output start, and an ECO reroute that
-keeps its spacing from the held trunk (9b928c9, full-35). Open: setup, slew,
-capacitance and the scan-out port buffers, the clock balance (skew,
-insertion and port-register skew), the trunk layers, the 46% start, global
-routing without overflow, and release 1.0. Known items:
+keeps its spacing from the held trunk (9b928c9, full-35), the locked limits'
+planned size (2ec603f), and a clock balance whose port-register skew passes
+(full-37). Open: setup, slew, capacitance, the clock slew at the typical
+corner and the scan-out port buffers, the clock targets (skew and
+insertion), the trunk layers, the 46% start, global routing without
+overflow, and release 1.0. Known items:
 
-- Detailed routing converges: full-33 reached no markers after round 16
-  (67 minutes at 14 threads), and each antenna round and the ECO's reroute
-  (full-35) again reached none.
+- Detailed routing converges: full-37 reached no markers after round 16
+  (56 minutes at 14 threads), and each antenna round and the ECO's reroute
+  again reached none.
 - The timing ECO (flow/eco.tcl, before the filler cells) sizes cells and
   swaps pins and holds the ten ruled nets as FIXED copies of their wires for
-  its reroute. The detailed router reads such a wire at the layers' default
-  widths, so each held segment is covered by an obstruction of the rule's
-  width during the reroute; without them a rerouted net kept only the
-  default spacing from the 0.6 um trunk (full-33's four met3 faults).
-  Repeaters on the nets that miss slew or capacitance (full-34: 20,251 to
-  3,762 markers in rounds 0 to 8, stopped) and useful skew are options,
-  off.
-- The clock balance at the tree step weakens early taps down to a clkinv_2.
-  After routing, tap 2's clkinv_2 drives its mid buffers through a 0.98 ns
-  slew, and its group arrives about 0.5 ns later than the tree's estimate.
-  Without clkinv_2 in the balance list (trial cts-2) the first global route
-  left a guide in `u_buffer_2`'s lower-left corner tile, where full-21 and
-  full-23 had left theirs, and the guide check stopped the step.
+  its reroute, each held segment covered by an obstruction of the rule's
+  width. Repeaters on the nets that miss slew or capacitance (full-34:
+  20,251 to 3,762 markers in rounds 0 to 8, stopped) and useful skew are
+  options, off.
+- The tree step's balance keeps every cell it weakens within a 0.44 ns
+  output slew on the placement estimate and puts clock buffers ahead of the
+  taps that are still early. Tap 2's net still routes far longer than its
+  estimate (0.155 pF, a 0.47 ns slew from its clkinv_4 in full-37), and the
+  met3 reserve along the trunk lengthened the root net (1,088 um of met4
+  through the pin gaps, 0.452 pF against 0.323 pF), which together set the
+  insertion delay and skew (`runs/full-36.rst`).
 - Setup, slew and capacitance miss on the channel-long nets from the outer
   tiles' last adder stages to their partial-sum registers, which the placer
-  puts with the final sum over T2. Repair margins at global routing (trial
-  grt-m1) met setup before the antenna repair and left it worse after it.
-- Global routing ends with 50 overflow in full-33's first route, along the
-  template macros' pin edge and at the middle gap's mouth. At a 46% start no
-  run has routed (runs grid-1 to full-8, layers-1, fa-1), so the start
-  stands at 36.08%, set by the macro rows.
-- The trunk nets keep wire below met3 away from their pins, half of it on
-  the root net (`signoff/pending`); where the router put it has not been
-  traced.
-- `make ci` passed 7 of 7 in 690 s on a clean clone of 970540c with an empty
-  `HOME`, alone on the machine (flow 577 s, scan shift ending at 690 s), and
-  in 913 s on one of 2640f19 at the lowest priority beside a detailed route.
+  puts with the final sum over T2.
+- Most of the first global route's overflow lies in the tile row along the
+  template macros' pin edge: the router closes every tile that the SRAM's
+  obstructions reach into, and the south row's edge sits 0.88 um inside its
+  tile where they lie 0.62 um in. With the row lifted 6.6 um off the core's
+  edge (option `NLC_SOUTH_ROW_LIFT`, trial lift-1) the first route ended
+  without overflow; no full run has used it, and the floorplan check
+  requires the rows flush with the core. At a 46% start no run has routed
+  (runs grid-1 to full-8, layers-1, fa-1), so the start stands at 36.08%,
+  set by the macro rows.
+- The guide check stops the flow on a global-route guide inside an SRAM
+  outside its obstructions and reports guides wholly inside an obstruction,
+  where the detailed router can draw no wire without a marker.
+- `make ci` passed 7 of 7 in 1,156 s on a clean clone of 71264ef with an
+  empty `HOME` at the lowest priority beside full-37's detailed route, and
+  in 960 s on one of b8a178f beside its placement.
 - The locked limits plan 38,000 cells, as the requirements do; the
   specification corrects the planned size to 54,000 (`runs/synth-lanes.rst`,
   `runs/full-9.rst`).
