@@ -876,8 +876,9 @@ Trunk        a balanced binary tree along the channel's mid-line, from a     ``c
              root at the pin to the centre and on to one tap per zone
              (eight zones of equal width), two inverters at each node
 Mid stage    up to 12 leaf buffers each, grouped by recursive bisection      ``clkbuf_16``
-Leaf stage   up to 24 registers each, grouped the same way; each macro's     ``clkbuf_16``
-             clock pin gets a leaf of its own
+Leaf stage   up to 24 registers each, grouped the same way and split further ``clkbuf_16``
+             while their pins span more than 150 um (width plus height);
+             each macro's clock pin gets a leaf of its own
 ============ =============================================================== =================
 
 Inverters are a single stage, so the four of the trunk (an even number) cost
@@ -898,9 +899,19 @@ routed (run ``full-33``), and a clkinv_4 tap estimated at 0.28 ns through
 buffers in series ahead of its tap, whose delay does not hang on a routed
 wire. The stock tree builder then grows only the ``rclk`` tree.
 
+The span bound keeps a leaf's wire short where a lane's registers lie
+scattered: a leaf of 22 registers over 101 by 136 um took 545 um of met1 and
+met2, and its pins saw a 158 ps clock slew at the typical corner (run
+``full-37``).
+
 The trunk nets (the pin's net and the outputs of the trunk inverters) take the
 trunk rule, and global routing holds back 40% of met3's capacity in the tiles along the
-trunk's rows, so that the tiles' own wiring leaves the trunk its tracks. Every
+trunk's rows, so that the tiles' own wiring leaves the trunk its tracks. The
+global router's congestion rounds move these long nets out of the channel to
+clear other nets' overflow (the root net ran 540 um south and back in run
+``full-38``), so before detailed routing the trunk nets alone are routed again
+on met3 and met4, where nothing else competes, and only their guides are
+replaced; a guide outside the channel stops the flow. Every
 other clock net that drives only buffers is kept on met3 and
 met4 by the global router without the rule, and the leaf nets are free.
 Double-width trunks take met3 and met4 tracks from the buses that cross the

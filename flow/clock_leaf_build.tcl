@@ -5,7 +5,15 @@
 # the longer side, so groups are compact and of even size. A clock gate drives the same
 # two stages, and each macro's clock pin gets a leaf buffer of its own, since the
 # macro's pin edge lies apart from the registers.
+#
+# A group of registers is also split while its pins span more than NLC_CLOCK_LEAF_SPAN
+# (um, width plus height of their box). Where a lane's registers lie scattered, 24 of
+# them can span 400 um: in full-37 the leaf clk_tap_2_leaf_3 drove 22 registers over
+# 101 by 136 um through 545 um of met1 and met2, and its pins saw a 158 ps clock slew
+# at the typical corner against the 150 ps limit. On that placement 27 of 360 leaves
+# spanned more than 150 um.
 set leaf_limit [strip_setting NLC_CLOCK_LEAF]
+set leaf_span [expr { round([strip_setting NLC_CLOCK_LEAF_SPAN] * [$block getDbUnitsPerMicron]) }]
 set mid_limit [strip_setting NLC_CLOCK_MID]
 set mid_master [$db findMaster [strip_setting NLC_CLOCK_MID_CELL]]
 set leaf_master [$db findMaster [strip_setting NLC_CLOCK_LEAF_CELL]]
@@ -19,8 +27,10 @@ proc clock_item_xy { item } {
   return [$item getLocation]
 }
 
-proc clock_bisect { items limit } {
-  if { [llength $items] <= $limit } {
+# Groups of at most limit items; with a span (DBU) above 0, also no group of two or more
+# items whose box is wider plus higher than the span
+proc clock_bisect { items limit { span 0 } } {
+  if { [llength $items] <= 1 } {
     return [list $items]
   }
   set points {}
@@ -31,6 +41,9 @@ proc clock_bisect { items limit } {
   set ys [lsort -integer -index 1 $points]
   set width [expr { [lindex $xs end 0] - [lindex $xs 0 0] }]
   set height [expr { [lindex $ys end 1] - [lindex $ys 0 1] }]
+  if { [llength $items] <= $limit && ($span <= 0 || $width + $height <= $span) } {
+    return [list $items]
+  }
   set sorted [expr { $width >= $height ? $xs : $ys }]
   set half [expr { [llength $sorted] / 2 }]
   set groups {}
@@ -39,7 +52,7 @@ proc clock_bisect { items limit } {
     foreach point $part {
       lappend members [lindex $point 2]
     }
-    set groups [concat $groups [clock_bisect $members $limit]]
+    set groups [concat $groups [clock_bisect $members $limit $span]]
   }
   return $groups
 }
@@ -76,7 +89,7 @@ proc clock_group_buffer { name loads master } {
 }
 
 proc clock_leaves { net name gated } {
-  global leaf_limit mid_limit mid_master leaf_master gated_leaf_master
+  global leaf_limit leaf_span mid_limit mid_master leaf_master gated_leaf_master
   set master [expr { $gated ? $gated_leaf_master : $leaf_master }]
   set registers {}
   set macros {}
@@ -92,7 +105,7 @@ proc clock_leaves { net name gated } {
   }
   set leaves {}
   set index 0
-  foreach group [clock_bisect $registers $leaf_limit] {
+  foreach group [clock_bisect $registers $leaf_limit $leaf_span] {
     lappend leaves [[clock_group_buffer "${name}_leaf_$index" $group $master] getInst]
     incr index
   }

@@ -120,6 +120,9 @@ export NLC_CLOCK_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
 export NLC_CLOCK_GATED_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
 export NLC_CLOCK_MID = 12
 export NLC_CLOCK_LEAF = 24
+# Widest box (um, width plus height) of a leaf's registers; a wider group is split
+# (flow/clock_leaf_build.tcl)
+export NLC_CLOCK_LEAF_SPAN ?= 150
 # Taps and mid buffers are weakened by one size at most. In full-37 tap 2's net routed
 # far longer than its estimate, and its clkinv_4 (0.47 ns slew against 0.28 ns
 # estimated) then set the insertion delay and the skew.
@@ -175,6 +178,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(NLC_FLOW)/detail_route_start.tcl
 export NLC_ROUTE_THREADS ?= 14
+# Route the trunk nets again on their own before detailed routing (flow/trunk_route.tcl)
+export NLC_TRUNK_ROUTE ?= 1
 # NLC_DRT_END_ITER bounds the router's rounds for trials. A bounded route reached
 # 39,758 markers in round 4 on the stock grid (run full-3); the release routes to the
 # end, which is the stock bound of 64 rounds.
