@@ -58,34 +58,73 @@ foreach { layer adjustment } $::env(NLC_ROUTE_LAYER_ADJUSTMENT) {
 # The trunk nets run east-west on met3 along the rows of the trunk inverters, under a
 # rule of double width and spacing. Where the tiles' own wiring filled met3 there, the
 # detailed router took the trunk down to met1 in short jogs: in full-33 the root net had
-# 89 um of met1 over tile 1's compressor and the 2_3 net 23 um beside it. Global routing
-# keeps NLC_TRUNK_MET3_RESERVE of met3 in the tiles of the trunk's rows, one tile to
-# each side, from the clock pin to the last trunk inverter, so that other nets' guides
-# leave the trunk its tracks; empty or 0 leaves met3 as the layer adjustment sets it.
+# 89 um of met1 over tile 1's compressor and the 2_3 net 23 um beside it. A reserve of
+# 40% of met3 over the trunk's rows, one tile to each side (full-37 to full-39), cost the
+# first route its overflow (49 in full-39 against 10 without it) and did not keep the
+# root net in the channel either.
+#
+# The reserve now follows the trunk's own route. flow/trunk_plan.tcl routes the trunk
+# nets alone on this database, in a session of its own, as flow/trunk_route.tcl does
+# again before detailed routing, and along each of their met3 guides the tiles keep
+# NLC_TRUNK_MET3_RESERVE of their met3 per trunk net in that tile row. The reserve stands
+# for the rule's width, so the trunk nets route here without their rule, which
+# flow/clock_trunk.tcl gives back before detailed routing. With the rule the router
+# counted the width twice, and after 100 rounds with overflow it dropped one net's rule
+# and ran another 100 (two of the reserve trials of this tree). Empty or 0 leaves met3 as
+# the layer adjustment sets it and the trunk nets their rule.
 if { $::env(NLC_TRUNK_MET3_RESERVE) != "" && $::env(NLC_TRUNK_MET3_RESERVE) > 0 } {
+  source $::env(NLC_FLOW)/trunk_lib.tcl
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if { [string match "clk_trunk_*" [$inst getName]] } {
-      lappend boxes [$inst getBBox]
+  set plan $::env(RESULTS_DIR)/trunk_plan.txt
+  file delete $plan
+  exec sh -c "NLC_DB=$::env(RESULTS_DIR)/4_cts.odb NLC_TRUNK_SDC=$::env(RESULTS_DIR)/4_cts.sdc\
+    NLC_TRUNK_PLAN=$plan openroad -no_init -exit $::env(NLC_FLOW)/trunk_plan.tcl\
+    > $::env(LOG_DIR)/5_1_trunk_plan.log 2>&1"
+  if { ![file exists $plan] || [file size $plan] == 0 } {
+    error "trunk reserve: the trunk plan wrote no guides ($::env(LOG_DIR)/5_1_trunk_plan.log)"
+  }
+  # Each net's met3 intervals by tile row
+  set f [open $plan]
+  set rows [dict create]
+  foreach line [split [string trim [read $f]] \n] {
+    lassign $line name x0 y0 x1 y1
+    dict lappend rows "$y0 $y1" [list $name $x0 $x1]
+  }
+  close $f
+  set regions 0
+  dict for {row spans} $rows {
+    lassign $row y0 y1
+    # The number of trunk nets over each stretch of the row
+    set edges [lsort -integer -unique [concat [lmap span $spans { lindex $span 1 }] \
+      [lmap span $spans { lindex $span 2 }]]]
+    for { set k 0 } { $k < [llength $edges] - 1 } { incr k } {
+      set x0 [lindex $edges $k]
+      set x1 [lindex $edges [expr { $k + 1 }]]
+      set nets {}
+      foreach span $spans {
+        lassign $span name span_x0 span_x1
+        if { $span_x0 <= $x0 && $span_x1 >= $x1 && [lsearch -exact $nets $name] < 0 } {
+          lappend nets $name
+        }
+      }
+      if { [llength $nets] == 0 } {
+        continue
+      }
+      set adjustment [expr { min(0.9, [llength $nets] * $::env(NLC_TRUNK_MET3_RESERVE)) }]
+      # One DBU inside the row, so that the tiles above and below keep their met3
+      set region [list [expr { double($x0) / $units }] [expr { double($y0 + 1) / $units }] \
+        [expr { double($x1) / $units }] [expr { double($y1 - 1) / $units }]]
+      set_global_routing_region_adjustment $region -layer met3 -adjustment $adjustment
+      incr regions
+      puts [format "Trunk reserve: met3 %.2f over (%.2f %.2f) - (%.2f %.2f), %d nets" $adjustment {*}$region [llength $nets]]
     }
   }
-  set port [$block findBTerm clk]
-  if { [llength $boxes] == 0 || $port == "NULL" } {
-    error "trunk reserve: no trunk inverters or no clk port"
+  set nets [nlc_trunk_route_nets]
+  foreach net $nets {
+    $net setNonDefaultRule NULL
   }
-  lappend boxes [$port getBBox]
-  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
-  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-  set inverters [lrange $boxes 0 end-1]
-  set y0 [tcl::mathfunc::min {*}[lmap box $inverters { $box yMin }]]
-  set y1 [tcl::mathfunc::max {*}[lmap box $inverters { $box yMax }]]
-  set tile 6.9
-  set region [list [expr { double($x0) / $units }] [expr { double($y0) / $units - $tile }] \
-    [expr { double($x1) / $units }] [expr { double($y1) / $units + $tile }]]
-  set_global_routing_region_adjustment $region -layer met3 -adjustment $::env(NLC_TRUNK_MET3_RESERVE)
-  puts [format "Trunk reserve: met3 %.2f over (%.2f %.2f) - (%.2f %.2f)" $::env(NLC_TRUNK_MET3_RESERVE) {*}$region]
+  puts "Trunk reserve: $regions stretches of met3; [llength $nets] trunk nets route without their rule here"
 }
 
 # Repair margins of this step
