@@ -905,13 +905,16 @@ met2, and its pins saw a 158 ps clock slew at the typical corner (run
 ``full-37``).
 
 The trunk nets (the pin's net and the outputs of the trunk inverters) take the
-trunk rule, and global routing holds back 40% of met3's capacity in the tiles along the
-trunk's rows, so that the tiles' own wiring leaves the trunk its tracks. The
-global router's congestion rounds move these long nets out of the channel to
-clear other nets' overflow (the root net ran 540 um south and back in run
-``full-38``), so before detailed routing the trunk nets alone are routed again
-on met3 and met4, where nothing else competes, and only their guides are
-replaced; a guide outside the channel stops the flow. Every
+trunk rule. The global router's congestion rounds move these long nets out of
+the channel to clear other nets' overflow (the root net ran 540 um south and
+back in run ``full-38``), so before detailed routing the trunk nets alone are
+routed again on met3 and met4, where nothing else competes, and only their
+guides are replaced; a guide outside the channel stops the flow. The
+detailed router then finds the trunk's tracks among the other nets' wires.
+A reserve of met3 along the trunk's route in the global-route step is an
+option, off: a quarter of met3 per trunk net along its guides (a wire at
+twice the width and spacing blocks its own track and one to each side) cost
+the first route 31 overflow against 7 without it. Every
 other clock net that drives only buffers is kept on met3 and
 met4 by the global router without the rule, and the leaf nets are free.
 Double-width trunks take met3 and met4 tracks from the buses that cross the

@@ -149,10 +149,11 @@ export POST_GLOBAL_ROUTE_TCL = $(NLC_FLOW)/global_route_report.tcl
 # macros' pin edge: a met2 reserve of 0.2 instead of 0.3 took full-11's placement from
 # 112 overflow and two guides inside SRAMs to 26 and none (run full-12).
 export NLC_ROUTE_LAYER_ADJUSTMENT ?= met1 0.25 met2 0.2 met3 0.1 met4 0.1
-# met3 kept free per trunk net along the trunk's own route (flow/route_start.tcl): a
-# wire at twice the width and spacing blocks its own track and one to each side, about
-# a quarter of a tile's ten met3 tracks
-export NLC_TRUNK_MET3_RESERVE ?= 0.25
+# met3 kept free per trunk net along the trunk's own route (flow/route_start.tcl), off:
+# a wire at twice the width and spacing blocks its own track and one to each side, about
+# a quarter of a tile's ten met3 tracks, but 0.25 per net cost the first route 24 more
+# overflow than no reserve
+export NLC_TRUNK_MET3_RESERVE ?= 0
 # Layers of the clock nets that drive buffers in global routing. The detailed router's
 # top layer is met4, so met5 serves trials of the global-route step only (trial clk-m5).
 export NLC_CLOCK_ROUTING_LAYERS ?= met3-met4

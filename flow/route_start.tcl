@@ -72,6 +72,12 @@ foreach { layer adjustment } $::env(NLC_ROUTE_LAYER_ADJUSTMENT) {
 # counted the width twice, and after 100 rounds with overflow it dropped one net's rule
 # and ran another 100 (two of the reserve trials of this tree). Empty or 0 leaves met3 as
 # the layer adjustment sets it and the trunk nets their rule.
+#
+# On the tree of the span-split leaves the first route ended with 31 overflow at 0.25
+# per trunk net, 30 at 0.2 and 7 without the reserve, almost all of the difference on
+# met3 (18 and 20 against 5), so the reserve is off by default: the trunk route before
+# detailed routing (flow/trunk_route.tcl) gives the trunk its guides in the channel, and
+# the detailed router finds the trunk's tracks among the other nets' wires.
 if { $::env(NLC_TRUNK_MET3_RESERVE) != "" && $::env(NLC_TRUNK_MET3_RESERVE) > 0 } {
   source $::env(NLC_FLOW)/trunk_lib.tcl
   set block [ord::get_db_block]
