@@ -260,6 +260,27 @@ clk-m5          6417805    first global route   -0.66     n/a       n/a       0 
 grt-m5          addc6c5    global routing       +0.043    0.00      +0.055    0          n/a   the flow's step with clocks on
                            (trial)                                                             met3 to met5 and no reserve;
                                                                                                trunk in the channel
+tr-1            3438036    trunk route on       n/a       n/a       n/a       n/a        n/a   trunk nets routed alone on
+                           full-39's global                                                    full-39's global route: every
+                           route (trial)                                                       tap group 0.37 ns earlier
+cts-4           3438036    clock tree (trial)   n/a       n/a       n/a       n/a        n/a   leaves split above a 150 um
+                                                                                               span: 406 leaves against 360
+res-2, res-3    fe8f8b2 +  first global route   n/a       n/a       n/a       23, 25     n/a   full-39's tree, wide reserve
+                reserve    (trial)                                                             0.2 and 0.3
+res-5, res-6    3438036 +  first global route   n/a       n/a       n/a       42, 32     n/a   cts-4's tree, wide reserve 0.3
+                reserve    (trial)                                                             and 0.2
+res-7           0997356    global routing       -2.773    not read  not read  31         n/a   reserve 0.25 per trunk net
+                           (trial)                                                             along the trunk's own route
+res-8           0997356 +  first global route   n/a       n/a       n/a       30         n/a   reserve 0.2 per trunk net
+                reserve    (trial)
+res-9           0997356 +  global routing       -2.180    -71.22    +0.053    7          n/a   no reserve; -0.002 ns before
+                no reserve (trial)                                                             the antenna repair
+tr-2            658214f    detailed-route       n/a       n/a       n/a       n/a        n/a   start hook on res-9: latest
+                           stage's start                                                       arrival 3.673 to 3.285 ns on
+                           (trial)                                                             the global routes
+full-40         0997356    first global route   n/a       n/a       n/a       31         n/a   clean clone, make signoff;
+                           (clean clone),                                                      stopped for 658214f
+                           stopped
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
@@ -273,7 +294,8 @@ full-9 and full-10), ``full-15.rst`` (ant-1, full-15 to full-19) and
 (full-26 to full-32, drt-0, drt-1, skew-1, rep-1, rep-2) and ``full-33.rst``
 (full-33 to full-35, grt-m1, cts-2) and ``full-36.rst`` (cts-3, grt-i60,
 grt-i100, grt-edge, full-36, lift-1, full-37) and ``full-38.rst`` (full-38,
-grt-strip, res-0, full-39, res-1, rt-30, rt-100, clk-m5, grt-m5). The run
+grt-strip, res-0, full-39, res-1, rt-30, rt-100, clk-m5, grt-m5) and
+``full-40.rst`` (tr-1, cts-4, res-2 to res-9, tr-2, full-40, full-41). The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures
@@ -331,3 +353,8 @@ Each of the project's own checks was run once on a bad input:
   wider than the macro rows need").
 * ``scripts/cut_demand.tcl`` without ``NLC_DB``: "cut_demand: NLC_DB is not
   set", exit 2.
+* ``flow/trunk_lib.tcl``'s channel check (before detailed routing) on
+  full-39's global-route database after the trunk route, with a met3 guide of
+  ``clk_trunk_root_net`` added at y = 100 to 106.9 um: "trunk route: 1 guides
+  outside the channel (435.58 to 682.34 um)", an error that stops the stage
+  (trial tr-1).
