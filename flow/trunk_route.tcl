@@ -18,6 +18,21 @@
 source $::env(NLC_FLOW)/trunk_lib.tcl
 nlc_trunk_route
 
+# The router keeps its list of nets to route for the rest of the session, and later
+# steps of this stage that call it (the antenna repair after detailed routing) would see
+# the trunk nets only: full-41's repair crashed on its first diode (GRT's addDirtyNet on
+# a net outside the list). Every other net is added to the list here, which makes it the
+# whole design again and changes no guide.
+set trunk_nets [nlc_trunk_route_nets]
+set added 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [lsearch -exact $trunk_nets $net] < 0 } {
+    grt::add_net_to_route $net
+    incr added
+  }
+}
+puts "Trunk route: the router's net list holds the whole design again ($added nets added)"
+
 set plan $::env(RESULTS_DIR)/trunk_plan.txt
 if { [file exists $plan] } {
   set f [open $plan]
