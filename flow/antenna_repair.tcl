@@ -28,6 +28,20 @@ if { $markers > 0 } {
   puts "Antenna repair skipped: detailed routing left markers ($markers or more in its report);\
     [check_antennas] nets violate the antenna rules"
 } else {
+  # The rounds' reroutes hold the nets under a non-default rule as fixed wires, as the
+  # timing ECO's does (flow/hold_lib.tcl). Unheld, they rewrote those nets' wires, and in
+  # full-41 the clk pin's net lost its met3 segment from the pin and was left open. A
+  # held net that gains a pin (a diode) in a round stops the stage, since its routed
+  # wire goes back as it was when held.
+  source $::env(NLC_FLOW)/hold_lib.tcl
+  set block [ord::get_db_block]
+  set held [nlc_hold_ruled_nets $block {}]
+  set pins [dict create]
+  foreach entry $held {
+    set name [lindex $entry 0]
+    dict set pins $name [llength [[$block findNet $name] getITerms]]
+  }
+  puts "Antenna rounds: [llength $held] nets under a non-default rule held as fixed wires"
   set round 0
   while { $round < $::env(NLC_ANTENNA_ROUNDS) } {
     set violations [check_antennas]
@@ -36,7 +50,13 @@ if { $markers > 0 } {
       break
     }
     nlc_repair_antennas
+    dict for {name count} $pins {
+      if { [llength [[$block findNet $name] getITerms]] != $count } {
+        error "antenna round $round: the held net $name gained a pin"
+      }
+    }
     nlc_repair_route $::env(REPORTS_DIR)/5_2_antenna_drc_$round.rpt
     incr round
   }
+  nlc_release_ruled_nets $block $held
 }
