@@ -106,3 +106,74 @@ Run full-41: make signoff of 658214f
 
 ``make signoff`` on a clean clone of 658214f with ``build/`` empty,
 ``NUM_CORES`` 8 and the router at its pinned 14 threads.
+
+::
+
+    synthesis to clock tree: 16 min (3_3_place_gp 455 s, 4_1_cts 218 s)
+    first global route: 7 overflow (met2 1, met3 5, met4 1), the same tiles as res-9 after every tenth round
+    5_global_route slow setup WNS -2.180 ns TNS -71.22 ns, fast hold WNS 0.053 ns (as res-9)
+    guide check: no guide deeper than a macro's edge band, none in it
+    trunk route before detailed routing: the eight nets' guides between y = 552.0 and 572.7 um
+    detailed route: 55,536, 39,068, 35,161, 12,220, 4,917, 2,695 ... 27, 27, 0 markers after round 16 (60 min)
+    antenna repair in the stage's session: signal 11 in GlobalRouter::addDirtyNet at its first diode
+
+The global router kept the eight trunk nets as its list of nets to route for
+the rest of the stage's session, so the antenna repair rebuilt its nets from
+those alone and crashed when a diode joined another net. ae2a11a makes the
+list whole again after the trunk route (seen on this route with the trunk
+nets' wires removed and routed again: the repair crashed without the change
+and inserted 175 diodes with it). The stage had kept its route before the
+repair (``5_2_route_drt.odb``), and ``scripts/route_resume.tcl`` (84e61e2)
+ran the rest of the stage from it in a session of its own, in the clone
+brought to 84e61e2:
+
+::
+
+    antenna rounds: 80 nets over the ratio, then 8, 1 and 0; each reroute ended without markers
+        (4,272 to 0 in 10 rounds, 1,050 to 0 in 5, 142 to 0 in 4), 1,766 s
+    5_2_route.odb written; the fill step's timing ECO then stopped reading its parasitics:
+        STA-1670, syntax error in the slow SPEF at the net clk
+
+The antenna rounds' reroutes rewrote ruled nets' wires (the opcode counts of
+six of the eight trunk nets and of ``clknet_0_rclk`` changed), and ``clk``,
+the pin's net, lost its met3 segment from the pin to x = 13.57 um: its met3
+path holds one point. The extractor then found no connection on ``clk`` and
+wrote it without a ``*CONN`` section, which the ECO's reading of the
+parasitics rejects. The timing ECO holds the ruled nets as fixed copies for
+its reroute (flow/eco.tcl); the antenna rounds do not. No later stage ran,
+so full-41 has no final database and no sign-off.
+
+Clock targets on the route before the antenna rounds (``5_2_route_drt.odb``,
+parasitics extracted at both corners with ``flow/eco_extract.tcl``,
+``scripts/clock_targets.tcl``):
+
+::
+
+    clk  slow insertion  3.261 ns at u_tile_1/u_lane_0/parity$_SDFFE_PP0P_/CLK   (limit 3.5; full-37 3.665)
+    clk  slow earliest   2.554 ns at u_buffer_2/u_macro/clk0
+    clk  slow skew       0.707 ns                                                (limit 0.7; full-37 0.718)
+    clk  fast insertion  1.174 ns, skew 0.214 ns
+    trunk below met3: 24.5 um of pin access, 61.6 um away from the pins (full-37 58.6 um, full-30 69.5 um)
+
+The trunk routed on its own takes the insertion delay 0.404 ns below
+full-37's. The skew misses by 7 ps, between a register of tile 1 and the
+clock pin of a buffer macro, which has a leaf of its own and is the earliest
+sink; the balance matches the taps' mean register arrivals and leaves the
+macro leaves as they are.
+
+Trial ant-2: the antenna rounds with the ruled nets held
+--------------------------------------------------------
+
+31def56's ``flow/antenna_repair.tcl`` through ``scripts/route_resume.tcl`` on a
+copy of full-41's saved route (``5_2_route_drt.odb``):
+
+::
+
+    held: 10 nets under a non-default rule as fixed wires, 95 keep-outs at the rules' widths
+    antenna rounds: 80 nets over the ratio, then 8, 1 and 0; each reroute ended without markers
+        (4,275 to 0, ... to 0, 78 to 0)
+    held nets released, each with its wire as before; 0 net and 0 pin antenna violations
+
+The ten ruled nets' wires in the stage's database are opcode for opcode those
+of the route before the rounds, and the extractor writes ``clk`` with its pin
+and the root inverter's input again.

@@ -281,6 +281,14 @@ tr-2            658214f    detailed-route       n/a       n/a       n/a       n/
 full-40         0997356    first global route   n/a       n/a       n/a       31         n/a   clean clone, make signoff;
                            (clean clone),                                                      stopped for 658214f
                            stopped
+full-41         658214f,   detailed routing,    -2.180    -71.22    +0.053    7          n/a   route without markers after
+                84e61e2    antenna rounds;                                                     round 16; insertion 3.261 ns,
+                from its   ECO stopped                                                         skew 0.707 ns before the
+                routed                                                                         antenna rounds, whose reroutes
+                database                                                                       cut the clk pin's net
+ant-2           31def56    antenna rounds on    n/a       n/a       n/a       n/a        n/a   ruled nets held as fixed wires:
+                           full-41's route                                                     80, 8, 1, 0 nets; their wires
+                           (trial)                                                             unchanged, clk whole
 =============== ========== ==================== ========= ========= ========= ========== ===== ==============================
 
 Records: ``synth-lanes.rst``, ``place-1.rst``, ``place-3.rst``, ``place-5.rst``
@@ -295,7 +303,7 @@ full-9 and full-10), ``full-15.rst`` (ant-1, full-15 to full-19) and
 (full-33 to full-35, grt-m1, cts-2) and ``full-36.rst`` (cts-3, grt-i60,
 grt-i100, grt-edge, full-36, lift-1, full-37) and ``full-38.rst`` (full-38,
 grt-strip, res-0, full-39, res-1, rt-30, rt-100, clk-m5, grt-m5) and
-``full-40.rst`` (tr-1, cts-4, res-2 to res-9, tr-2, full-40, full-41). The run
+``full-40.rst`` (tr-1, cts-4, res-2 to res-9, tr-2, full-40, full-41, ant-2). The run
 place-2 differed from place-1 in the gap fences and keep-outs, and its first
 detailed placement stopped on one padding violation (DPL-0033) beside a
 conb_1 tie cell, which the detailed-placement hook then cleared. Its figures

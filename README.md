@@ -37,6 +37,26 @@ passes. The scan-shift and four-state reset checks pass, and the clock
 targets (insertion 3.665 ns, skew 0.718 ns), trunk layers and starting
 utilization fail.
 
+The flow has changed since full-37 (`runs/full-40.rst`). Before detailed
+routing the trunk nets are routed again on their own, on met3 and met4, and
+only their guides are replaced (`flow/trunk_route.tcl`), since the global
+router's congestion rounds had taken the trunk's long nets out of the
+channel. A leaf group is split while its registers span more than 150 um.
+The met3 reserve along the trunk is off. The antenna rounds after detailed
+routing hold the nets under a non-default rule as fixed wires, as the timing
+ECO does. Run `full-41`, `make signoff` on a clean clone of 658214f, gives
+the present flow's figures up to detailed routing: 7 overflow in the first
+global route, a route without markers after round 16, and on that route
+(before its antenna rounds) a `clk` insertion delay of 3.261 ns, which
+meets its target, a skew of 0.707 ns, 7 ps over its limit, and 61.6 um of
+trunk wire below met3 away from the pins. Its antenna repair crashed in the
+stage's session (fixed by ae2a11a); resumed from its saved route
+(`scripts/route_resume.tcl`, 84e61e2), the antenna rounds' reroutes left
+the `clk` pin's net open, and the timing ECO stopped on the parasitics of
+that net. With the ruled nets held over the rounds (31def56) the same route
+came through them with those nets' wires unchanged (trial ant-2). So full-41 has no
+final database and no sign-off, and full-37 stays the handed-off database.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; clocks failed on the clock slew at the typical corner and on an open item with nothing under it, slack and electrical open on their listed items | full-37 |
@@ -58,11 +78,11 @@ utilization fail.
 | Profile spacing, back to back | at most 1,024 cycles | 1,024 | bench workload |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | 100%, 100% | signoff coverage |
-| Skew within `clk` | 0.7 ns | 0.718 ns at the slow corner on the routed database (0.224 ns fast): not met; full-35 0.973 ns, full-30 0.405 ns | full-37 |
-| Insertion delay of `clk` | 3.5 ns | 3.665 ns at the slow corner (1.334 ns fast): not met, tap 2's routed net and a longer trunk root; full-35 3.787 ns, full-30 3.094 ns | full-37 |
-| Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have wire below met3: 58.6 um away from the pins (root net 8.0 um) and 33.8 um of pin access (full-35: 173.6 um, full-30: 69.5 um) | full-37 |
-| Global-route overflow | none before detailed routing | 28 in the first route after 100 rounds (met1 1, met2 12, met3 11, met4 4; full-33: 50, full-30: 26), most in the tile row along the template macros' pin edge; no guide inside an SRAM | full-37 |
-| Setup at global routing | slack at least 0 | -0.077 ns after the antenna repair, +0.007 ns before it | full-37 |
+| Skew within `clk` | 0.7 ns | 0.718 ns at the slow corner on the routed database (0.224 ns fast): not met; full-35 0.973 ns, full-30 0.405 ns; 0.707 ns on full-41's route before its antenna rounds, the earliest sink a buffer macro's clock pin | full-37, full-41 |
+| Insertion delay of `clk` | 3.5 ns | 3.665 ns at the slow corner (1.334 ns fast): not met, tap 2's routed net and a longer trunk root; full-35 3.787 ns, full-30 3.094 ns; 3.261 ns (1.174 ns fast) on full-41's route before its antenna rounds, met | full-37, full-41 |
+| Trunk layers | met3/met4 under the trunk rule | 8 of 8 trunk nets have wire below met3: 58.6 um away from the pins (root net 8.0 um) and 33.8 um of pin access (full-35: 173.6 um, full-30: 69.5 um); full-41's route 61.6 um and 24.5 um | full-37, full-41 |
+| Global-route overflow | none before detailed routing | 28 in the first route after 100 rounds (met1 1, met2 12, met3 11, met4 4; full-33: 50, full-30: 26), most in the tile row along the template macros' pin edge; no guide inside an SRAM; 7 in full-41's (met2 1, met3 5, met4 1) | full-37, full-41 |
+| Setup at global routing | slack at least 0 | -0.077 ns after the antenna repair, +0.007 ns before it; full-41 -2.180 ns after, -0.002 ns before (tile 1's partial-sum register behind 23 loads with the diodes) | full-37, full-41 |
 | Scan shift, every chain | passes | 8 of 8 chains of the final netlist (838 flops each on `clk`, 90 on `rclk`) | full-37 |
 | Four-state reset, Icarus | no control output unknown | 111 of 111 checks | this commit's RTL |
 
@@ -80,18 +100,13 @@ port-register skew at 0.617 ns, insertion 3.787 ns and skew 0.973 ns, and
 full-30, the last layout of the RTL before 8cb4916, SIGNOFF FAIL with
 setup at -0.222 ns and the clock targets met.
 
-The flow has changed since full-37 in its clock tree and global-route
-steps: the balance weakens a tap or mid buffer by one size at most, and the
-guide check stops on any guide deeper than 7.7 um inside a macro. Run
-full-38 (`runs/full-38.rst`) took the one-size balance with the template
-row lifted off the core's edge. Its first global route had no overflow and
-its skew passed (0.685 ns), but its insertion delay was 3.623 ns and its
-detailed route kept 8 shorts into a template macro, so it is no candidate,
-and the row is flush again. Run full-39, the present flow on full-37's
-placement, was stopped after its global route (49 overflow in the first
-route, setup -1.424 ns), so no figure of the present flow is in the table.
-Without the met3 reserve along the trunk the same tree's first route ends
-with 10 overflow (trial res-1).
+Figures of `full-41` come from its `make signoff` on a clean clone of
+658214f up to its detailed route, from the rest of that stage run from the
+saved route in the clone brought to 84e61e2, and from `scripts/clock_targets.tcl`
+on its route before the antenna rounds (`5_2_route_drt.odb`) with parasitics
+extracted by `flow/eco_extract.tcl`. Runs full-38 and full-39
+(`runs/full-38.rst`) tried the lifted template row and the one-size balance;
+neither became a layout.
 
 Closed: the trial netlist (specification, model, full RTL, testbench,
 constraints, qualification script, flow through placement, CI), the five
@@ -112,9 +127,9 @@ corner and the scan-out port buffers, the clock targets (skew and
 insertion), the trunk layers, the 46% start, global routing without
 overflow, and release 1.0. Known items:
 
-- Detailed routing converges: full-37 reached no markers after round 16
-  (56 minutes at 14 threads), and each antenna round and the ECO's reroute
-  again reached none.
+- Detailed routing converges: full-37 and full-41 reached no markers after
+  round 16 (56 and 60 minutes at 14 threads), and each antenna round and,
+  in full-37, the ECO's reroute again reached none.
 - The timing ECO (flow/eco.tcl, before the filler cells) sizes cells and
   swaps pins and holds the ten ruled nets as FIXED copies of their wires for
   its reroute, each held segment covered by an obstruction of the rule's
@@ -123,22 +138,25 @@ overflow, and release 1.0. Known items:
   options, off.
 - The tree step's balance weakens a tap or mid buffer by one size at most,
   within a 0.44 ns output slew on the placement estimate, and puts clock
-  buffers ahead of the taps that are still early. In full-37 tap 2, a
-  clkinv_4, drove a routed net far longer than its estimate (a 0.47 ns
-  slew), and with the one-size balance full-38's skew passed. Its insertion
-  delay still missed: the global router takes the trunk's root net, and in
-  full-38 the west half's first net too, about 540 um south to an empty strip
-  and back (1,078.5 um of met4 each), with or without the met3 reserve along
-  the trunk (trial res-0), and the west taps see the clock 0.36 ns later than
-  the tree step's estimate (`runs/full-38.rst`). The router's congestion
-  rounds move the root net out of the channel (trials rt-30 and rt-100).
-  With the tree's buffer-driving nets allowed on met5 as well, a trial route
-  kept it in the channel without overflow and the latest clock arrival on
-  the global routes fell from 3.613 to 3.228 ns (trial clk-m5). The flow's
-  global-route step with clocks on met3 to met5 and without the met3 reserve
-  (`NLC_CLOCK_ROUTING_LAYERS`, trial grt-m5) ended without overflow and with
-  setup met (+0.043 ns), but the detailed router's top layer is still met4,
-  so the flow keeps clocks on met3 and met4 until a full run takes met5.
+  buffers ahead of the taps that are still early; it matches the taps' mean
+  register arrivals and leaves the macros' own leaves as they are. On
+  full-41's route the earliest `clk` sink is a buffer macro's clock pin
+  (2.554 ns against the latest register's 3.261 ns), which puts the skew
+  7 ps over its limit.
+- The global router's congestion rounds take the trunk's long nets out of
+  the channel (full-38's root net ran 540 um south and back; trials rt-30
+  and rt-100). The trunk route before detailed routing puts them back: on
+  full-41's route the insertion delay is 0.404 ns below full-37's. Clock
+  nets on met5 (`NLC_CLOCK_ROUTING_LAYERS` met3-met5, trials clk-m5 and
+  grt-m5) would also have kept the root net in the channel, but the
+  requirements give met5 to the power grid, so the option stays at
+  met3-met4.
+- The detailed router reads a stored wire at the default widths, and when it
+  routes a routed database again (antenna rounds, the timing ECO) it
+  rewrites the ruled nets: full-41's antenna rounds left the `clk` pin's net
+  without its met3 segment from the pin. Both now hold those nets as fixed
+  copies of their wires (`flow/hold_lib.tcl`); a held net that gains a pin in
+  an antenna round stops the stage.
 - Setup, slew and capacitance miss on the channel-long nets from the outer
   tiles' last adder stages to their partial-sum registers, which the placer
   puts with the final sum over T2.
@@ -155,9 +173,8 @@ overflow, and release 1.0. Known items:
 - The guide check stops the flow on a global-route guide that lies wholly
   inside an SRAM deeper than 7.7 um from its edges, and reports those in the
   edge band (corner and pin tiles).
-- `make ci` passed 7 of 7 in 1,156 s on a clean clone of 71264ef with an
-  empty `HOME` at the lowest priority beside full-37's detailed route, and
-  in 960 s on one of b8a178f beside its placement.
+- `make ci` passed 7 of 7 in 644 s on a clean clone of 84e61e2 with an
+  empty `HOME` at the lowest priority beside full-41's antenna rounds.
 - The locked limits plan 38,000 cells, as the requirements do; the
   specification corrects the planned size to 54,000 (`runs/synth-lanes.rst`,
   `runs/full-9.rst`).
@@ -180,6 +197,29 @@ overflow, and release 1.0. Known items:
   carrying it out (a probe of the RTL: 14 of 80 timings), since
   `access_served` keeps no reset. The interface requires both clocks to run
   until E4.
+
+Options and trial scripts that the layouts do not use
+-----------------------------------------------------
+
+These stay in the tree for trials; the options are off in the flow and the
+scripts are outside the build and CI. The last column names the run that
+last used each and the commit it ran at; none has been run again at this
+commit.
+
+| Item | What it does | Last run, at |
+|---|---|---|
+| `NLC_SOUTH_ROW_LIFT` (empty lifts) | template row lifted until its pin edge clears the SRAM obstruction's tile | full-38, ec2a889 |
+| `NLC_TRUNK_MET3_RESERVE` above 0 | met3 kept free per trunk net along the trunk's own route, trunk nets without their rule in the global-route step | res-7 and full-40, 0997356 |
+| `NLC_CLOCK_ROUTING_LAYERS` met3-met5 | clock nets that drive buffers also on met5 in global routing | grt-m5, addc6c5 |
+| `NLC_TRUNK_ROUTE` 0 | keeps the global-route step's trunk guides, as the flow did before 3438036 | full-37, 36d7fd3 (before the option) |
+| `NLC_ECO_REPEATERS`, `NLC_ECO_SETUP_REPEATERS`, `NLC_ECO_USEFUL_SKEW` | repeaters and useful skew in the timing ECO | rep-2, c744880 |
+| `NLC_GRID_TILE_FEEDS` | met4 stripes along each tile | grid-3, acd5eaf |
+| `NLC_GRT_SLEW_MARGIN`, `NLC_GRT_CAP_MARGIN` | repair margins at global routing | grt-m1, 2640f19 |
+| `scripts/route_trial.tcl`, `scripts/clock_layer_trial.tcl` | one global route of a tree database; clock arrivals on a trial route | rt-100 and clk-m5, 6417805 |
+| `scripts/grid_trial.tcl` | global route with a changed power grid | grid-3, acd5eaf |
+| `scripts/thin_straps.tcl` | every second met4 stripe removed | grid-1, 3896a36 |
+| `scripts/cut_demand.tcl` | nets across cuts of a placement | p8e, 836ea33 |
+| `scripts/route_resume.tcl` | the rest of the detailed-route stage from its saved route | full-41, 84e61e2 |
 
 Building and testing
 --------------------
