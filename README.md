@@ -173,8 +173,9 @@ overflow, and release 1.0. Known items:
 - The guide check stops the flow on a global-route guide that lies wholly
   inside an SRAM deeper than 7.7 um from its edges, and reports those in the
   edge band (corner and pin tiles).
-- `make ci` passed 7 of 7 in 644 s on a clean clone of 84e61e2 with an
-  empty `HOME` at the lowest priority beside full-41's antenna rounds.
+- `make ci` passed 7 of 7 in 579 s on a clean clone of fd96e7b with an
+  empty `HOME` beside trial ant-2's timing ECO (644 s on 84e61e2); later
+  commits change the README only.
 - The locked limits plan 38,000 cells, as the requirements do; the
   specification corrects the planned size to 54,000 (`runs/synth-lanes.rst`,
   `runs/full-9.rst`).
